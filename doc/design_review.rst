@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan again. Each finding below has its failing case, its
+severity, the fix that the design carries, and the test or run that covers
+it. What has been run on the current design, with its result, is listed in
+the README and the run records under runs/.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A fill accepted just after a surface base packet is looked up before the
+       token reaches the metadata cache and hits the old surface's line. A
+       flush that runs while a line read is outstanding installs the old line
+       after the sweep.
+     - high
+     - Fills are stamped with the configuration count and looked up only once
+       that many tokens are applied. A token waits until every earlier fill
+       has been looked up. A flush waits for the outstanding line read.
+     - Murphi message model; bench runs ``ordering`` (the three orders) and
+       ``metadata`` (flush against an outstanding line read)
+   * - DR-2
+     - A reset between beats leaves the neighbour and the block disagreeing on
+       framing, so later tiles shift by two beats.
+     - high
+     - The reset clears the neighbours' port logic too, beats carry an index,
+       intake drops beats until a beat 0, and ``dc_idle`` lets the depth cache
+       flush first.
+     - bench runs ``reset_evict``, ``reset_fill``, ``reset_mx`` and
+       ``reset_random``, with the assertion that no transfer completes in
+       reset
+   * - DR-3
+     - A metadata line read outstanding at reset returns after the sweep and
+       is installed as another line.
+     - high
+     - The crossbar's port logic is reset with ``rst_n`` and drops every
+       return of a read accepted before the reset (interface requirement).
+     - bench run ``reset_mx``; the crossbar model asserts on a return not
+       requested since the reset
+   * - DR-4
+     - A raw fill between its lookup and its reads sees an eviction of the same
+       tile overwrite sector 0.
+     - medium
+     - A fill enters the fill in-flight table at its hazard check and leaves
+       at its last return, and an eviction's sector writes wait while its tile
+       is in the table.
+     - Murphi pipeline model; bench run ``ordering`` with fill staging full
+       and ``dc_fill_ready`` low
+   * - DR-5
+     - A hashed in-flight table stalls most fills behind a full staging.
+     - medium
+     - Both in-flight tables compare the full 20-bit tile number.
+     - bench run ``workload``, fill rate figures with eviction staging full
+   * - DR-6
+     - Fill staging pins facing away from the decoder put about 1,410 wires
+       over a macro with 731 M6 tracks.
+     - high
+     - The two fill staging macros are mirrored to face one channel, and the
+       wires over every macro are counted.
+     - floorplan check in CI (crossing count under 60% of M6 tracks); global
+       route overflow
+   * - DR-7
+     - A new clear value silently changes every tile recorded as clear.
+     - medium
+     - A clear value packet flushes like a base change, and the interface
+       allows it only with a whole-surface clear.
+     - model round trip; bench run ``config``
+   * - DR-8
+     - A core sized before scan comes out near 55% utilization.
+     - medium
+     - The sizing adds 0.073 um2 for each flop and the tap cells.
+     - floorplan check on the placed design
+   * - DR-9
+     - Trial cycle 2 as subtract, seven-operand tree and 29-bit add misses
+       1 ns at SS.
+     - medium
+     - base0 comes from one carry-save tree straight from d0 and the span
+       pixels, with the gradients in parallel.
+     - placed timing report at SS for the plane fit's cycle-2 registers
+   * - DR-10
+     - The reset reaches the ready and valid outputs through logic, so an
+       input-to-output path exists.
+     - low
+     - The path is bounded by ``set_max_delay`` with a written reason.
+     - early sign-off run (constrained and exceptions checks)
+   * - DR-11
+     - An update queue sized for the average rate fills during a miss and
+       stalls the fit.
+     - low
+     - The queue holds 16 updates, which covers a miss of 120 cycles at one
+       tile every 8 cycles.
+     - bench run ``metadata``, eviction rate with one-plane tiles and a long
+       miss latency
+   * - DR-12
+     - Reading a sector from both fill staging macros at once leaves no
+       write-free cycle, so a raw tile takes 9 cycles.
+     - low
+     - Every fill staging access is one beat, alternating macros, with a skid
+       register in front of the writes.
+     - bench run ``workload``, raw fill rate figure
+   * - DR-13
+     - Pass-through words in flight or presented during a reset are lost.
+     - medium
+     - The pass-through stages have no reset and ``pt_out_valid`` is not
+       gated.
+     - bench runs ``reset_random`` and ``workload`` check every word two
+       cycles later
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - id
+     - failing case
+     - fix or settlement
+     - covered by
+   * - R2-1
+     - A queued fill of surface A, a packet for surface B and an eviction of
+       the same tile number in B wait for each other.
+     - Evictions are stamped with the configuration count, a fill ignores
+       evictions with a later stamp, and the sector writer holds a token until
+       every earlier fill is in the fill in-flight table.
+     - Murphi message and pipeline models; bench run ``ordering``
+   * - R2-2
+     - A fill looked up before a clear value packet is decoded after it and
+       returns the new clear value.
+     - A fill copies its sector address and clear value at lookup.
+     - bench run ``ordering``
+   * - R2-3
+     - A surface base packet that repeats the current base does not flush, and
+       ``dc_idle`` may still be high at the next edge.
+     - Every surface base packet flushes. ``dc_idle`` is low in the cycle
+       after every accepted transfer.
+     - bench run ``config``
+   * - R2-4
+     - A read return from before a reset is taken as data for a new fill with
+       the same id.
+     - The crossbar discards every return of a read accepted before a reset
+       (interface requirement), and the bench tests with a memory latency
+       longer than the sweep.
+     - bench run ``reset_mx``

@@ -1,0 +1,382 @@
+Maybole-DTC specification
+=========================
+
+Maybole-DTC is the lossless depth tile codec of one depth-cache slice. It
+compresses the 8x8 depth tiles that the depth cache evicts, writes them to
+memory through the memory crossbar, and expands them again when the depth
+cache asks for a fill. A tile that up to three planes describe exactly is
+stored as one 64-byte sector, any other tile as three raw sectors, and a 4-bit
+code per tile in a metadata cache says which. The block also carries the
+render back end's 544-bit color write bus from its south edge to its north
+edge through two pipeline stages.
+
+The block is hardened flat on ASAP7. It has one clock (``clk``, 1.0 GHz), one
+reset (``rst_n``), a functional mode and a scan shift mode. The ports, the
+handshakes and the ordering rules that a neighbour sees are given in the
+interface document (Maybole-DTC interface). This document gives the formats,
+the function and the implementation plan.
+
+Tiles and beats
+---------------
+
+A tile holds 64 pixels of 24-bit unorm depth. Pixel ``p`` (0 to 63) sits at
+column ``x = p mod 8`` and row ``y = p div 8``. On the west side a tile moves
+as four 384-bit beats. Beat ``b`` holds rows ``2b`` and ``2b+1``, and pixel
+``p`` occupies bits ``[24(p mod 16)+23 : 24(p mod 16)]`` of beat ``p div 16``.
+The tile as one 1,536-bit word is beat 0 in bits 383:0 up to beat 3 in bits
+1535:1152.
+
+On the east side memory is addressed in bytes. A sector is 64 bytes and moves
+as two 256-bit beats, the low half of the sector first. Every tile owns three
+consecutive sectors, 192 bytes, whether it is stored raw or not.
+
+Number format
+-------------
+
+Every value in the fit is kept in quarter units, which gives the gradients two
+fractional bits and makes a gradient over a four-pixel span an exact
+difference.
+
+For an anchor pixel at ``(x0, y0)`` with depth ``d0``:
+
+* the x span pixel is ``(x0+4, y0)`` when ``x0 < 4``, else ``(x0-4, y0)``;
+* ``gx = d(x0+4, y0) - d0`` when ``x0 < 4``, else ``gx = d0 - d(x0-4, y0)``;
+* ``gy`` is formed the same way from the pixel four rows away in the same
+  column;
+* ``gx`` and ``gy`` are 25-bit two's complement values in quarter units per
+  pixel, so their range is -(2^24-1) to 2^24-1;
+* ``base0 = 4*d0 + 2 - x0*gx - y0*gy``, a 30-bit two's complement value.
+
+The plane predicts pixel ``(x, y)`` from ``S = base0 + x*gx + y*gy``, which is
+``4*d0 + (x-x0)*gx + (y-y0)*gy + 2``. The prediction is ``S >>> 2`` (an
+arithmetic shift), which rounds half up. ``|S|`` stays below 18 * 2^24, so
+30 bits hold it exactly. The plane covers the pixel when ``S >>> 2`` equals the
+pixel's depth over the full 28 bits of ``S[29:2]``, so a prediction below 0 or
+above 2^24-1 never matches. The anchor always matches its own plane.
+
+The model, the plane fit and the fill decoder all use this one formula, so
+the decoder's output is bit-exact.
+
+Plane fit
+---------
+
+The fit keeps a 64-bit coverage mask, all zeros at the start of a tile, and
+runs up to three trial passes. Pass ``k`` (0, 1, 2):
+
+#. The anchor is the lowest pixel index whose mask bit is 0.
+#. ``gx``, ``gy`` and ``base0`` are formed from the anchor and its two span
+   pixels.
+#. Every pixel is tested against the plane.
+#. Pixels that match and are not yet covered get selector ``k``. Pixels
+   already covered keep their selector. The mask becomes the mask OR the match
+   bits.
+#. When the mask is all ones the tile is compressed with ``k+1`` planes.
+
+A tile whose mask is not full after three passes is raw. A tile covered by its
+first plane with ``gx = gy = 0`` and ``d0`` equal to the current clear value is
+recorded as clear and writes no sector. With compression disabled every tile
+is written raw, and no tile is recorded as clear.
+
+Encodings
+---------
+
+Metadata code
+~~~~~~~~~~~~~
+
+======  ==================================================
+code    meaning
+======  ==================================================
+0x0     clear: the tile reads back as the surface's clear value
+0x1     compressed, one plane
+0x2     compressed, two planes
+0x3     compressed, three planes
+0xF     raw, three sectors
+other   reserved, decoded as raw
+======  ==================================================
+
+Memory that was never written reads as code 0, so a surface whose metadata
+has been zeroed reads back as cleared.
+
+Compressed sector
+~~~~~~~~~~~~~~~~~
+
+A compressed tile is stored in the first of its three sectors. Bits of the
+512-bit sector:
+
+============  =====================================================
+bits          field
+============  =====================================================
+127:0         selectors, pixel ``p`` in bits ``[2p+1:2p]``
+157:128       plane 0 ``base0``
+182:158       plane 0 ``gx``
+207:183       plane 0 ``gy``
+287:208       plane 1, the same three fields
+367:288       plane 2, the same three fields
+511:368       zero
+============  =====================================================
+
+A plane that the tile does not use is all zeros. Selector value 3 is never
+written. Sector bits 255:0 are the first write beat, bits 511:256 the second.
+
+Raw tile
+~~~~~~~~
+
+The 1,536-bit tile word is written unchanged over the three sectors: sector
+``s`` beat ``k`` carries tile bits ``[512s+256k+255 : 512s+256k]``.
+
+Addresses
+---------
+
+With the surface's data base ``D`` and metadata base ``M`` (byte addresses,
+arithmetic modulo 2^32):
+
+* sector ``s`` of tile ``t`` is at ``D + 192*t + 64*s``;
+* the metadata line of tile ``t`` is at ``M + 8*(t >> 4)``, and the tile's code
+  is bits ``[4(t mod 16)+3 : 4(t mod 16)]`` of that 64-bit line.
+
+The metadata cache is direct-mapped with 256 lines. Tile ``t`` uses index
+``t[11:4]`` and tag ``t[19:12]``.
+
+Configuration packets
+---------------------
+
+A configuration packet is one beat on the eviction channel with
+``dc_evict_config`` set. Its ``dc_evict_beat`` and ``dc_evict_tile`` are
+ignored. The type is in ``dc_evict_data[1:0]``, and bits not listed are
+ignored.
+
+======  ===============  ===========================================  =======
+type    name             fields                                       flush
+======  ===============  ===========================================  =======
+0       surface base     data base ``D`` in bits 63:32 (bits 37:32    yes
+                         taken as zero), metadata base ``M`` in bits
+                         95:64 (bits 66:64 taken as zero)
+1       clear value      clear depth in bits 55:32                    yes
+2       enable           compression enable in bit 32                 no
+3       none             no effect, but still counted and ordered     no
+======  ===============  ===========================================  =======
+
+After reset ``D = 0``, ``M = 0``, the clear value is 0 and compression is
+enabled.
+
+Every packet becomes a token that travels in tile order through the plane
+fit, the sector writer and the metadata update queue, and each unit applies
+it as it passes. A surface base or clear value packet flushes the metadata
+cache at the token's place in the update order, even when the new value
+equals the old one. Because a packet that repeats the current base still
+flushes, the depth cache can send one before a reset and wait for ``dc_idle``.
+
+Ordering
+--------
+
+The metadata cache is the one point at which the eviction and fill paths
+meet. The rules below keep a fill's data consistent with the evictions and
+configuration packets before it. Their outcomes, as a neighbour sees them,
+are listed in the interface document.
+
+Configuration count
+~~~~~~~~~~~~~~~~~~~
+
+Intake counts accepted configuration packets modulo 16 (``config_count``).
+Every tile is stamped with the count at its last beat and every fill request
+with the count at its acceptance. A fill request accepted in the same cycle as
+a configuration packet gets the count from before that packet. The metadata
+cache counts applied tokens (``applied_count``). Intake holds back a further
+packet while 15 tokens are outstanding, so the modular counts never alias.
+
+Eviction side
+~~~~~~~~~~~~~
+
+* A tile enters the eviction in-flight table when its last beat is accepted,
+  and leaves it when its metadata update has been applied. The table is a FIFO
+  of 80 entries, because tiles are applied in arrival order.
+* The sector writer writes a tile's sectors only while no fill of that tile is
+  in the fill in-flight table.
+* An eviction posts its metadata update only after its last sector write has
+  been accepted.
+* The sector writer holds a token until every fill accepted before the
+  token's packet has entered the fill in-flight table.
+* The update queue holds 16 entries. A tile covered by one plane can leave the
+  fit every 8 cycles, so 16 entries cover a metadata miss of 120 cycles
+  without stalling the fit.
+
+Fill side
+~~~~~~~~~
+
+* Fills are looked up, read and returned in request order.
+* A fill with stamp ``s`` waits until ``applied_count = s``, so it sees every
+  configuration packet accepted before it and no later one.
+* It then waits while the eviction in-flight table holds its tile with stamp
+  ``s``. Evictions with a later stamp belong to a later configuration and are
+  ignored, so a fill of the old surface never waits for a token that waits for
+  it.
+* It then enters the fill in-flight table (64 entries, exact 20-bit compare),
+  is looked up, and leaves the table when its last read returns. A clear fill
+  leaves at its lookup.
+* At lookup the fill takes a copy of its tile's sector address and of the
+  clear value. Read issue and the decoder use the copy, so a later token
+  cannot change a fill that has been looked up.
+* A token waits at the head of the update queue until every fill accepted
+  before its packet has been looked up.
+
+Metadata cache
+~~~~~~~~~~~~~~
+
+* A lookup or update that misses writes back the victim line if it is valid
+  and dirty, then reads the missing line and installs it clean.
+* An update is a read-modify-write of the line, which becomes dirty.
+* A flush waits for any outstanding line read, writes back every dirty line
+  and invalidates every line, then installs the new configuration and counts
+  the token as applied.
+* At most one line read is outstanding.
+
+Reset
+-----
+
+``rst_n`` clears the two-stage synchronizer asynchronously. The synchronizer
+output resets the control state synchronously (valid bits, state machines,
+counters, the staging slot free list, both in-flight tables, the configuration
+registers) and forces every ready and valid output on the west and east edges
+low. Datapath registers and SRAM contents are not reset.
+
+After deassertion the synchronizer takes two edges, and the tag RAM is then
+cleared by a 256-cycle sweep. Every ready stays low and ``dc_idle`` stays low
+until the sweep ends. A reset in mid-traffic drops staged tiles, queued fills
+and dirty metadata lines.
+
+The minimum ``rst_n`` low time is 4 cycles of a running ``clk``. It covers the
+edge at which the synchronizer output, already low, resets the control state,
+the two pass-through stages, and the neighbours' port logic, which the same
+reset clears.
+
+The pass-through has no reset and is not gated by it. Its valid bits hold
+known values two cycles after ``pt_in_valid`` is known.
+
+Units
+-----
+
+=================  ====================================================================
+unit               job
+=================  ====================================================================
+``evict_intake``   input registers, beat framing, configuration tokens, staging slot
+                   free list, tile queue, eviction in-flight table
+``evict_staging``  three ``sram_256x128`` as one 256 x 384 store (64 slots x 4 beats);
+                   intake writes first, then fit reads, then raw reads
+``plane_fit``      the trial engine on ``LANES`` lanes
+``sector_writer``  compressed sector or raw gearbox (4 x 384 to 6 x 256) onto
+                   ``mx_write``, then the metadata update
+``meta_cache``     update queue, code and tag RAMs, lookups, misses, write-backs,
+                   flushes and the reset sweep
+``fill_request``   fill queue, hazard check, fill in-flight table, lookup, staging
+                   ring and ``mx_read``
+``fill_staging``   return registers, skid register, two ``sram_64x256`` with one
+                   sector beat in each
+``fill_decoder``   16 pixels a cycle from planes and selectors, the raw gearbox,
+                   clear tiles, onto ``dc_fill``
+``pass_through``   two stages from ``pt_in`` to ``pt_out``
+=================  ====================================================================
+
+Plane fit pipeline
+~~~~~~~~~~~~~~~~~~
+
+A trial pass takes four cycles at 64 lanes.
+
+=====  ==================================================================
+cycle  work
+=====  ==================================================================
+1      first uncovered pixel of the mask; d0 and the two span pixels by
+       one-hot AND-OR select
+2      ``gx`` and ``gy``, and ``base0`` from one carry-save tree of d0 and the
+       span pixels with one carry-propagate add
+3      eight row bases ``base0 + y*gy`` and eight column terms ``x*gx``,
+       registered and sent to the lanes
+4      every lane adds its row base and column term, compares, and updates
+       the mask and selectors
+=====  ==================================================================
+
+The loop closes from cycle 4 to cycle 1 through the mask. A tile is loaded
+from staging in four cycles and pass 1 can start once beat 2 is in, because its
+span pixels are 0, 4 and 32. With 32 lanes each pass tests the tile in two
+halves. Lane operands are held in clock-gated registers, and idle lanes are
+isolated by those gates, never inside the loop.
+
+Fill staging
+~~~~~~~~~~~~
+
+Fill staging holds 64 sectors in a ring. A compressed fill takes one slot and
+a raw fill three consecutive slots, and a clear fill none. The read id of a
+sector is its slot. Beat ``k`` of slot ``i`` is stored at address ``i`` of
+macro ``k``. Every access is one 256-bit beat. Return beats are written
+through a one-beat skid register, so a write goes to the macro that the
+decoder is not reading in that cycle. A sector is never read from both macros
+in one cycle.
+
+Throughput and latency
+----------------------
+
+===================================  ==========  ============================
+figure                               target      what sets it
+===================================  ==========  ============================
+eviction, 64 lanes                   16 cycles   load and three passes, 15
+eviction, 32 lanes                   24 cycles   load and three split passes
+fill, compressed                     4 cycles    four output beats
+fill, raw                            6 cycles    six return beats
+fill latency                         8 cycles    last return beat accepted to
+                                                 first ``dc_fill`` beat
+===================================  ==========  ============================
+
+The staging port is busy 12 cycles in 16 during eviction (four writes, four
+fit reads, four raw reads). The 64 fill sectors cover a read latency of 256
+cycles at the compressed rate and 128 cycles at the raw rate. Rates are
+measured with the metadata resident, returns at full rate after a fixed
+latency, and no back-pressure.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+The core area is (cell area + 0.073 um2 for each flop that scan swaps + tap
+cells + 8,379 um2 of macros) / 0.52, as a 3:2 rectangle with the long edges
+north and south. The macro area is three 16.72 x 84 um ``fakeram_256x128``
+(4,213 um2), two 33.25 x 46.8 um ``fakeram7_64x256`` (3,112 um2), one
+16.72 x 42 um ``fakeram_256x64`` (702 um2) and one 8.36 x 42 um
+``fakeram7_256x32`` (351 um2). The outline is fixed at RTL freeze from the
+first synthesis at the chosen ``LANES``.
+
+Placement
+~~~~~~~~~
+
+* The eviction path runs along the north half from west to east and the fill
+  path along the south half from east to west. The pass-through crosses both
+  in the middle of the width.
+* The eviction staging macros stand against the north edge near the west, with
+  the intake between them and the west pins.
+* The fill staging macros stand against the south edge near the west,
+  mirrored so that both face one channel that holds the decoder.
+* The metadata and tag macros stand at the north-east corner.
+* Over a macro M1 to M4 are blocked and M6 carries the east-west signals. The
+  wires that cross each macro are kept under 60% of its M6 tracks.
+* Pass-through pins sit at matching x positions on the south and north edges.
+  Stage 1 is placed along the south edge and stage 2 along the north edge.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. Register groups are clocked
+through the ``clock_gate`` wrapper, an ICG cell whose test enable is
+``scan_en``, and at least 92% of the flops sit behind a gate. The SRAM clock
+pins hang on the register tree. Scan is full scan in 16 chains of about equal
+length, stitched by placement, through every flop but the two synchronizer
+stages. In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` and ``rst_n``
+are 1 by case analysis and the clock period is 5 ns.
+
+Power
+~~~~~
+
+The grid has M1 rails, straps through the signal layers and a mesh on M8 and
+M9, whose M9 straps are the supply pins. The static drop budget is 2% per rail
+(14 mV at 0.7 V), with 4 mW for each ``fakeram_256x128``, 2 mW for each
+``fakeram7_64x256`` and the ``fakeram_256x64``, and 1 mW for the
+``fakeram7_256x32``.
