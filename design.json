@@ -10,6 +10,7 @@
     "rtl/sram_256x32.sv",
     "rtl/evict_intake.sv",
     "rtl/evict_staging.sv",
+    "rtl/plane_fit_lane.sv",
     "rtl/plane_fit.sv",
     "rtl/sector_writer.sv",
     "rtl/meta_cache.sv",
@@ -20,21 +21,66 @@
     "rtl/dtc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dtc_tb",
-    "files": ["tb/dtc_tb.sv"],
+    "files": [
+      "tb/dtc_tb_pkg.sv",
+      "tb/crossbar_model.sv",
+      "tb/dtc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=vectors"]
+    "plusargs": [
+      "+test=vectors",
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ordering",
+      "+test=config",
+      "+test=metadata",
+      "+test=reset_evict",
+      "+test=reset_fill",
+      "+test=reset_mx",
+      "+test=reset_random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dtc_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dtc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dtc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

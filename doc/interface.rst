@@ -102,9 +102,11 @@ A tile is four beats with ``dc_evict_config`` low and beat indices 0, 1, 2, 3
 in that order. The tile number is read on beat 0. Intake expects beat 0 after
 reset and after every complete tile or packet.
 
-* A beat whose index is not the one expected is accepted and dropped, unless
-  its index is 0, in which case the partial tile is dropped and the beat starts
-  a new tile.
+* A beat whose index is not the one expected is accepted and dropped together
+  with any partial tile, and intake then waits for a beat 0. A beat 0 always
+  drops the partial tile and starts a new one.
+* A partial tile counts as a tile in progress, so ``dc_idle`` stays low until
+  the tile is completed or dropped.
 * A configuration packet is one beat. Accepted between beats of a tile, it
   drops the partial tile.
 * Ready may fall before any beat, for example when no staging slot is free or
