@@ -478,12 +478,17 @@ module dtc (
   assign accepted_now = (dc_evict_valid & dc_evict_ready) | (dc_fill_req_valid & dc_fill_req_ready);
   assign idle_next = sweep_done & intake_idle & fit_idle & writer_idle & meta_idle & request_idle & decoder_idle & ~accepted_now;
 
+  logic idle_q;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      dc_idle <= 1'b0;
+      idle_q <= 1'b0;
     end else begin
-      dc_idle <= idle_next;
+      idle_q <= idle_next;
     end
   end
+
+  // Forced low with the handshakes, so it falls as soon as rst_n does.
+  assign dc_idle = idle_q & rst_sync_n;
 
 endmodule
