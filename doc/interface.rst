@@ -129,8 +129,10 @@ A compressed tile writes one sector, a raw tile three, a clear tile none.
 Each sector is two beats with the same address, the second with
 ``mx_write_last``. A read asks for one sector and is answered by two return
 beats with the read's id and their beat index. The beats of different reads
-may interleave and come back in any order. The block has at most one read
-outstanding for each id.
+may interleave and come back in any order, and beat 1 of a read may come
+before its beat 0. The block has at most one read outstanding for each id,
+and it reads an address only after every earlier write to that address has
+been accepted.
 
 The metadata port carries one 64-bit line a transfer. At most one line read
 is outstanding, and its return is the next transfer on ``mx_meta_return``.
@@ -149,6 +151,12 @@ Requirements on the depth cache
 -------------------------------
 
 * ``dc_fill_ready`` must not wait for ``dc_evict_ready``.
+* After a reset the data and metadata bases are 0, so a surface base packet
+  must come before the first tile or fill of a surface.
+* A whole surface is cleared in this order: a clear value packet, a wait for
+  ``dc_idle``, then the surface's metadata lines are zeroed in memory, and no
+  tile or fill of the surface is sent until that is done. The flush leaves
+  every line invalid, so the zeroed lines are read afresh.
 * The clear value is changed only together with a clear of the whole surface,
   because every tile recorded as clear reads back as the current clear value.
 * Before a reset that must keep memory consistent, the depth cache sends a
@@ -187,7 +195,9 @@ two lookups or updates on one metadata line                 applied in order; a 
 miss with a dirty victim                                    the victim is written back before the missing line is read
 line write-back, then a read of that line                   the crossbar returns the written line
 reset in mid-traffic                                        staged tiles, queued fills and dirty lines are dropped;
-                                                            no transfer completes while the block is in reset
+                                                            no transfer completes while the block is in reset; a tile
+                                                            whose sectors were partly written reads back undefined
+                                                            data until it is evicted again
 access in the first cycle after the sweep                   accepted normally
 =========================================================  ==========================================================
 

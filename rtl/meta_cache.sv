@@ -196,10 +196,12 @@ module meta_cache
   assign read_dirty = tag_read_data[9];
   assign hit = read_valid & (read_tag == op_tile[19:12]);
 
-  always_comb begin
-    merge_source = (state == INSTALL) ? line : code_read_data;
-    merged_line = merge_source;
-    merged_line[{op_tile[3:0], 2'b00} +: 4] = head_code;
+  assign merge_source = (state == INSTALL) ? line : code_read_data;
+
+  // One mux per nibble: Yosys dropped the variable part-select write of the
+  // code into the line, so the update never reached the RAM in netlists.
+  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_merge
+    assign merged_line[4*nibble +: 4] = (op_tile[3:0] == 4'(nibble)) ? head_code : merge_source[4*nibble +: 4];
   end
 
   always_comb begin
