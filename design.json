@@ -10,6 +10,7 @@
     "rtl/sram_256x32.sv",
     "rtl/evict_intake.sv",
     "rtl/evict_staging.sv",
+    "rtl/plane_fit_adder.sv",
     "rtl/plane_fit_lane.sv",
     "rtl/plane_fit.sv",
     "rtl/sector_writer.sv",

@@ -411,57 +411,76 @@ module plane_fit
   end
 
   // CYCLE 1: ANCHOR SEARCH AND SELECT
-  logic [PIXELS-1:0]     covered;
-  logic [PIXELS-1:0]     covered_run;
-  logic [PIXELS-1:0]     anchor;
-  logic [DEPTH_BITS-1:0] pick_depth [PIXELS];
-  logic [DEPTH_BITS-1:0] pick_span_x [PIXELS];
-  logic [DEPTH_BITS-1:0] pick_span_y [PIXELS];
-  plan_t                 pick_plan [2][PIXELS];
-  logic [DEPTH_BITS-1:0] found_depth;
-  logic [DEPTH_BITS-1:0] found_span_x;
-  logic [DEPTH_BITS-1:0] found_span_y;
-  plan_t                 found_plan [2];
+  // The search runs in groups of eight pixels. Each group picks its own first
+  // open pixel while the group prefix is formed, and every OR is a balanced
+  // tree so that synthesis cannot fold the selection into a chain.
+  localparam int GROUPS = PIXELS / 8;
+
+  typedef struct packed {
+    logic [DEPTH_BITS-1:0] depth;
+    logic [DEPTH_BITS-1:0] span_x;
+    logic [DEPTH_BITS-1:0] span_y;
+    plan_t                 plan_top;
+    plan_t                 plan_bottom;
+  } pick_t;
+
+  function automatic pick_t merge_eight(pick_t value [8]);
+    pick_t level_1 [4];
+    pick_t level_2 [2];
+
+    for (int i = 0; i < 4; i++) begin
+      level_1[i] = value[2 * i] | value[2 * i + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      level_2[i] = level_1[2 * i] | level_1[2 * i + 1];
+    end
+    return level_2[0] | level_2[1];
+  endfunction
+
+  logic [PIXELS-1:0] covered;
+  logic [PIXELS-1:0] local_first;     // first open pixel of its group
+  logic [GROUPS-1:0] group_full;
+  logic [GROUPS-1:0] group_first;     // first group with an open pixel
+  pick_t             group_pick [GROUPS];
+  pick_t             chosen [GROUPS];
+  pick_t             found;
 
   // A tile being taken starts from an empty mask.
   assign covered = trial_valid ? mask : '0;
 
-  always_comb begin
-    covered_run = covered;
-    for (int span = 1; span < PIXELS; span = span * 2) begin
-      covered_run = covered_run & ~(~covered_run << span);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    pick_t candidate [8];
+
+    assign group_full[g] = &covered[8 * g +: 8];
+
+    for (genvar i = 0; i < 8; i++) begin : g_member
+      localparam int P = 8 * g + i;
+      localparam int X_SPAN = (P % 8 < 4) ? P + 4 : P - 4;
+      localparam int Y_SPAN = (P / 8 < 4) ? P + 32 : P - 32;
+      localparam plan_t PLAN_TOP = anchor_plan(P, 0);
+      localparam plan_t PLAN_BOTTOM = anchor_plan(P, 7);
+
+      if (i == 0) begin : g_lead
+        assign local_first[P] = ~covered[P];
+      end else begin : g_rest
+        assign local_first[P] = ~covered[P] & (&covered[8 * g +: i]);
+      end
+
+      assign candidate[i] = local_first[P] ? {pixel[P], pixel[X_SPAN], pixel[Y_SPAN], PLAN_TOP, PLAN_BOTTOM} : '0;
     end
-  end
 
-  assign anchor = ~covered & {covered_run[PIXELS-2:0], 1'b1};
+    assign group_pick[g] = merge_eight(candidate);
 
-  for (genvar p = 0; p < PIXELS; p++) begin : g_anchor
-    localparam int X_SPAN = (p % 8 < 4) ? p + 4 : p - 4;
-    localparam int Y_SPAN = (p / 8 < 4) ? p + 32 : p - 32;
-    localparam plan_t PLAN_TOP = anchor_plan(p, 0);
-    localparam plan_t PLAN_BOTTOM = anchor_plan(p, 7);
-
-    assign pick_depth[p] = anchor[p] ? pixel[p] : '0;
-    assign pick_span_x[p] = anchor[p] ? pixel[X_SPAN] : '0;
-    assign pick_span_y[p] = anchor[p] ? pixel[Y_SPAN] : '0;
-    assign pick_plan[0][p] = anchor[p] ? PLAN_TOP : '0;
-    assign pick_plan[1][p] = anchor[p] ? PLAN_BOTTOM : '0;
-  end
-
-  always_comb begin
-    found_depth = '0;
-    found_span_x = '0;
-    found_span_y = '0;
-    found_plan[0] = '0;
-    found_plan[1] = '0;
-    for (int p = 0; p < PIXELS; p++) begin
-      found_depth = found_depth | pick_depth[p];
-      found_span_x = found_span_x | pick_span_x[p];
-      found_span_y = found_span_y | pick_span_y[p];
-      found_plan[0] = found_plan[0] | pick_plan[0][p];
-      found_plan[1] = found_plan[1] | pick_plan[1][p];
+    if (g == 0) begin : g_lead
+      assign group_first[g] = ~group_full[g];
+    end else begin : g_rest
+      assign group_first[g] = ~group_full[g] & (&group_full[g-1:0]);
     end
+
+    assign chosen[g] = group_first[g] ? group_pick[g] : '0;
   end
+
+  assign found = merge_eight(chosen);
 
   logic search_clk;
 
@@ -473,10 +492,11 @@ module plane_fit
   );
 
   always_ff @(posedge search_clk) begin
-    anchor_depth <= found_depth;
-    span_x_depth <= found_span_x;
-    span_y_depth <= found_span_y;
-    plan <= found_plan;
+    anchor_depth <= found.depth;
+    span_x_depth <= found.span_x;
+    span_y_depth <= found.span_y;
+    plan[0] <= found.plan_top;
+    plan[1] <= found.plan_bottom;
   end
 
   // CYCLE 2: GRADIENTS AND EDGE SUMS
@@ -525,15 +545,33 @@ module plane_fit
     assign level_2 = compress(level_1a[SUM_BITS-1:0], level_1a[2*SUM_BITS-1:SUM_BITS], term[TERMS]);
     assign level_3 = compress(level_2[SUM_BITS-1:0], level_2[2*SUM_BITS-1:SUM_BITS], level_1b[SUM_BITS-1:0]);
     assign level_4 = compress(level_3[SUM_BITS-1:0], level_3[2*SUM_BITS-1:SUM_BITS], level_1b[2*SUM_BITS-1:SUM_BITS]);
-    assign new_edge[e] = level_4[SUM_BITS-1:0] + level_4[2*SUM_BITS-1:SUM_BITS];
+
+    plane_fit_adder #(.WIDTH(SUM_BITS)) u_edge_add (
+      .a(level_4[SUM_BITS-1:0]),
+      .b(level_4[2*SUM_BITS-1:SUM_BITS]),
+      .carry_in(1'b0),
+      .sum(new_edge[e])
+    );
   end
 
   assign gx_minuend = plan[0].flip_x ? anchor_depth : span_x_depth;
   assign gx_subtrahend = plan[0].flip_x ? span_x_depth : anchor_depth;
   assign gy_minuend = plan[0].flip_y ? anchor_depth : span_y_depth;
   assign gy_subtrahend = plan[0].flip_y ? span_y_depth : anchor_depth;
-  assign new_gx = {1'b0, gx_minuend} - {1'b0, gx_subtrahend};
-  assign new_gy = {1'b0, gy_minuend} - {1'b0, gy_subtrahend};
+
+  plane_fit_adder #(.WIDTH(GRADIENT_BITS)) u_gx_subtract (
+    .a({1'b0, gx_minuend}),
+    .b(~{1'b0, gx_subtrahend}),
+    .carry_in(1'b1),
+    .sum(new_gx)
+  );
+
+  plane_fit_adder #(.WIDTH(GRADIENT_BITS)) u_gy_subtract (
+    .a({1'b0, gy_minuend}),
+    .b(~{1'b0, gy_subtrahend}),
+    .carry_in(1'b1),
+    .sum(new_gy)
+  );
 
   logic                     current_clk;
   logic [SUM_BITS-1:0]      current_base0;
@@ -564,20 +602,47 @@ module plane_fit
   assign wide_gx = {{(SUM_BITS-GRADIENT_BITS){current_gx[GRADIENT_BITS-1]}}, current_gx};
   assign wide_gy = {{(SUM_BITS-GRADIENT_BITS){current_gy[GRADIENT_BITS-1]}}, current_gy};
 
+  // ROW AND COLUMN ADDERS
   // Rows 3, 5 and 6 count back from row 7 so that every row is a two-operand add
-  assign row_next[0] = current_base0;
-  assign row_next[1] = current_base0 + wide_gy;
-  assign row_next[2] = current_base0 + (wide_gy << 1);
-  assign row_next[3] = current_base7 - (wide_gy << 2);
-  assign row_next[4] = current_base0 + (wide_gy << 2);
-  assign row_next[5] = current_base7 - (wide_gy << 1);
-  assign row_next[6] = current_base7 - wide_gy;
-  assign row_next[7] = current_base7;
+  localparam logic [7:0] ROW_FROM_BASE7 = 8'b0110_1000;
+  localparam int ROW_SHIFT [8] = '{0, 0, 1, 2, 2, 1, 0, 0};
+  localparam int COLUMN_SHIFT [4] = '{0, 1, 2, 3};
 
+  logic [COLUMN_BITS-1:0] column_gx;
+
+  assign column_gx = wide_gx[COLUMN_BITS-1:0];
+  assign row_next[0] = current_base0;
+  assign row_next[7] = current_base7;
   assign column_next[0] = wide_gx;
-  assign column_next[1] = (wide_gx << 1) + wide_gx;
-  assign column_next[2] = (wide_gx << 2) + wide_gx;
-  assign column_next[3] = (wide_gx << 3) - wide_gx;
+
+  for (genvar y = 1; y < 7; y++) begin : g_row
+    localparam bit FROM_BASE7 = ROW_FROM_BASE7[y];
+
+    logic [SUM_BITS-1:0] row_step;
+
+    assign row_step = wide_gy << ROW_SHIFT[y];
+
+    plane_fit_adder #(.WIDTH(SUM_BITS)) u_row_add (
+      .a(FROM_BASE7 ? current_base7 : current_base0),
+      .b(FROM_BASE7 ? ~row_step : row_step),
+      .carry_in(FROM_BASE7),
+      .sum(row_next[y])
+    );
+  end
+
+  // 3, 5 and 7 times gx, where 7 is 8 - 1
+  for (genvar i = 1; i < 4; i++) begin : g_odd
+    logic [COLUMN_BITS-1:0] column_sum;
+
+    plane_fit_adder #(.WIDTH(COLUMN_BITS)) u_column_add (
+      .a(column_gx << COLUMN_SHIFT[i]),
+      .b((i == 3) ? ~column_gx : column_gx),
+      .carry_in(i == 3),
+      .sum(column_sum)
+    );
+
+    assign column_next[i] = SUM_BITS'(column_sum);
+  end
 
   logic spread_clk;
 
