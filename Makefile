@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TMPDIR ?= /tmp
+
+BUILD := build/dtc
+export BUILD_DIR := $(abspath $(BUILD))
+LOGS := $(BUILD)/logs
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+THREADS := 8
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/dtc_pkg.sv $(filter-out rtl/dtc_pkg.sv,$(wildcard rtl/*.sv))
+endif
+export DTC_FILES := $(abspath $(RTL_FILES))
+
+COMMON := flow/common.tcl
+SDC := constraints/dtc_ports.sdc constraints/dtc_func.sdc constraints/dtc_shift.sdc
+
+# Each OpenROAD stage runs in its own session with 8 threads, logs to
+# build/dtc/logs and records its run time.
+define openroad_stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+endef
+
+.PHONY: all flow-ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+	check-floorplan check-floorplan-bad early clean-flow
+
+all: detail_place
+
+# What CI runs of the flow: placement with every stage's own checks, the
+# floorplan check and its failure test, and the early sign-off run.
+flow-ci: detail_place check-floorplan check-floorplan-bad early
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/abc_delay.script
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@grep -E '^ +[0-9]+ +[-0-9.E+]+ +cells$$|Chip area' $(BUILD)/synth_stat.txt
+
+# FLOORPLAN, MACROS, PINS, GRID
+floorplan: $(BUILD)/2_1_floorplan.odb
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(SDC)
+	$(call openroad_stage,floorplan)
+
+macros: $(BUILD)/2_2_macros.odb
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(COMMON)
+	$(call openroad_stage,macros)
+
+pins: $(BUILD)/2_3_pins.odb
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl flow/crossings.tcl $(COMMON)
+	$(call openroad_stage,pins)
+
+pdn: $(BUILD)/2_4_pdn.odb
+$(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_pins.odb flow/pdn.tcl $(COMMON)
+	$(call openroad_stage,pdn)
+
+# SCAN AND PLACEMENT
+scan_swap: $(BUILD)/3_1_scan_swap.odb
+$(BUILD)/3_1_scan_swap.odb: $(BUILD)/2_4_pdn.odb flow/scan_swap.tcl $(COMMON)
+	$(call openroad_stage,scan_swap)
+
+global_place: $(BUILD)/3_2_global_place.odb
+$(BUILD)/3_2_global_place.odb: $(BUILD)/3_1_scan_swap.odb flow/global_place.tcl $(COMMON) $(SDC)
+	$(call openroad_stage,global_place)
+
+scan_stitch: $(BUILD)/3_3_scan_stitch.odb
+$(BUILD)/3_3_scan_stitch.odb: $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
+	$(call openroad_stage,scan_stitch)
+
+detail_place: $(BUILD)/3_4_detail_place.odb
+$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_scan_stitch.odb flow/detail_place.tcl $(COMMON) $(SDC)
+	$(call openroad_stage,detail_place)
+
+# CHECKS
+check-floorplan: $(BUILD)/3_4_detail_place.odb scripts/check_floorplan.tcl flow/crossings.tcl
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(BUILD_DIR)/3_4_detail_place.odb $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must reject a copy of the placed design with one dc_ pin moved
+# from the west edge to the north edge.
+check-floorplan-bad: $(BUILD)/3_4_detail_place.odb scripts/check_floorplan.tcl scripts/break_floorplan.tcl
+	@mkdir -p $(LOGS) $(BUILD)/broken
+	cp $(BUILD)/floorplan_plan.txt $(BUILD)/broken/
+	CHECK_DB=$(BUILD_DIR)/3_4_detail_place.odb BROKEN_DB=$(BUILD_DIR)/broken/3_4_detail_place.odb \
+	  $(OPENROAD) -no_init -exit scripts/break_floorplan.tcl 2>&1 | tee $(LOGS)/break_floorplan.log
+	@if CHECK_DB=$(BUILD_DIR)/broken/3_4_detail_place.odb $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	@grep -q '^FAIL pin_sides' $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the moved pin"; exit 1; }
+	@grep '^FAIL' $(LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan rejected the broken copy as expected"
+
+early: $(BUILD)/3_4_detail_place.odb
+	signoff run signoff/dtc.toml --early $(BUILD)/3_4_detail_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# BACK END
+include flow/backend.mk
+
+# MODELS AND TESTS
+# The Murphi models take about three minutes on four threads, so they stay
+# out of CI.
+.PHONY: model test test-model test-function
+model:
+	bash model/murphi/run.sh
+
+test-model:
+	python3 model/test_model.py
+
+test-function:
+	signoff run signoff/dtc.toml --only lock,design,bench,mutants -j $(THREADS)
+
+# The README's test command, which CI runs.
+test: test-model test-function flow-ci

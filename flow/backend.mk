@@ -1,0 +1,123 @@
+# LIBRARIES BY CORNER
+# Flops and clock buffers are LVT and repair may use SLVT. The RVT buffer
+# library holds BUFx4_ASAP7_75t_R, the driving cell that the SDC names at the
+# ports. The macros have a typical view only, which serves every corner.
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+asap7_libs = $(foreach vt,$(2),$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+MACRO_LIBS := $(addprefix $(NLDM)/,fakeram_256x128.lib fakeram7_64x256.lib fakeram_256x64.lib fakeram7_256x32.lib)
+
+export SS_LIBS := $(call asap7_libs,SS,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
+export TT_LIBS := $(call asap7_libs,TT,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(MACRO_LIBS)
+export FF_LIBS := $(call asap7_libs,FF,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
+
+# The scripts set their own thread count from THREADS, over the one that
+# common.tcl sets. Use THREADS=4 while the machine is shared.
+THREADS ?= 8
+export THREADS
+
+# BACKEND STAGES
+# Each stage runs in a session of its own, logs to build/dtc/logs and adds
+# its run time to times.txt.
+define backend_stage
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@start=$$(date +%s); \
+	$(2) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log; status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
+endef
+
+.PHONY: cts repair global_route detail_route eco fill final views clock_tree_report backend
+
+backend: views
+
+cts: $(BUILD)/4_1_cts.odb
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
+	$(call backend_stage,cts,,cts)
+
+repair: $(BUILD)/4_2_repair.odb
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_cts.odb flow/repair_timing.tcl $(COMMON) $(SDC)
+	$(call backend_stage,repair_timing,,repair)
+
+global_route: $(BUILD)/5_1_global_route.odb
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl $(COMMON) $(SDC)
+	$(call backend_stage,global_route,,global_route)
+
+detail_route: $(BUILD)/5_2_detail_route.odb
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
+	$(call backend_stage,detail_route,,detail_route)
+
+# The ECO stage runs only with ECO=1, between detailed routing and fill.
+ifeq ($(ECO),1)
+ROUTED := 5_2_eco
+else
+ROUTED := 5_2_detail_route
+endif
+
+eco: $(BUILD)/5_2_eco.odb
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(COMMON) $(SDC)
+	$(call backend_stage,eco,,eco)
+
+fill: $(BUILD)/5_3_fill.odb
+$(BUILD)/5_3_fill.odb: $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
+	$(call backend_stage,fill,FILL_INPUT=$(ROUTED),fill)
+
+FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.gds
+final: $(FINAL)
+$(FINAL) &: $(BUILD)/5_3_fill.odb flow/final.tcl $(COMMON)
+	$(call backend_stage,final,,final)
+
+# VIEWS AND FINAL TIMING
+# Every corner and mode is timed in a session of its own, and every Liberty
+# view is written in a session of its own, because several corners in one
+# session mix their clock latencies.
+VIEWS := $(BUILD)/views
+MODES := func shift
+VIEW_CORNERS := SS TT FF
+TIMING_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/reports/6_final_$(mode)_$(corner).txt))
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dtc_$(corner).lib)
+SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dtc_$(corner).spef)
+ABSTRACT_VIEWS := $(VIEWS)/dtc.lef $(VIEWS)/dtc.v
+SDC_VIEWS := $(foreach mode,$(MODES),$(VIEWS)/dtc_$(mode).sdc)
+
+views: $(TIMING_REPORTS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(ABSTRACT_VIEWS) $(SDC_VIEWS) $(VIEWS)/dtc.gds
+	@grep -h '^FINAL' $(TIMING_REPORTS)
+
+$(BUILD)/reports/6_final_%.txt: $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+	$(call backend_stage,views,VIEW=timing MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),timing_$*)
+
+# The SS session of each mode writes that mode's constraints as timed.
+$(VIEWS)/dtc_%.sdc: $(BUILD)/reports/6_final_%_SS.txt
+	@test -f $@
+
+$(VIEWS)/dtc_%.lib: $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+	$(call backend_stage,views,VIEW=liberty CORNER=$*,liberty_$*)
+
+# OpenRCX reads one rule set for ASAP7, so every corner gets the same
+# parasitics under its own name.
+$(VIEWS)/dtc_%.spef: $(BUILD)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(ABSTRACT_VIEWS) &: $(FINAL) flow/views.tcl $(COMMON)
+	$(call backend_stage,views,VIEW=abstract,abstract)
+
+$(VIEWS)/dtc.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# CLOCK TREE
+# The tree's skew and insertion delay at each corner, on the final database
+# with its extracted parasitics once it exists, else on the repaired tree.
+ifneq ($(wildcard $(BUILD)/6_final.spef),)
+TREE_INPUT := CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef
+else
+TREE_INPUT := CHECK_DB=$(BUILD_DIR)/4_2_repair.odb
+endif
+
+clock_tree_report:
+	@mkdir -p $(LOGS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(TREE_INPUT) CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree_report.tcl 2>&1 \
+	    | tee $(LOGS)/clock_tree_$$corner.log | grep '^CLOCK' || exit 1; \
+	done

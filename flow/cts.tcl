@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(THREADS)
+
+read_db $build/3_4_detail_place.odb
+foreach library $::env(SS_LIBS) {
+  read_liberty $library
+}
+read_constraints func 1
+setup_timing
+set_dont_use *_ASAP7_75t_SL
+file mkdir $build/reports
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 and above. M5 is a fair middle of those layers.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the seven macros on a tree of their own and
+# clock them far ahead of the flops. Their clock pins leave the clock net
+# here and join a leaf of the register tree once it is built.
+set clock_net [[block] findNet clk]
+set sram_clock_pins {}
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    stop "[$inst getName] has no connected clk pin"
+  }
+  if {[[$pin getNet] getName] ne "clk"} {
+    stop "[$inst getName]/clk is on [[$pin getNet] getName], not on the clock port's net"
+  }
+  $pin disconnect
+  lappend sram_clock_pins $pin
+}
+puts "CTS [llength $sram_clock_pins] SRAM clock pins set aside"
+
+# TREE
+# BUFx12 drives the trunk and BUFx4 the leaves, both LVT like the flops.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# LONG CLOCK WIRES
+# A few leaf nets reach sinks 50 um and more away, which slows their clock
+# pins past 60 ps at TT. Those wires are buffered again.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+
+# UNGATED TREE
+# The nets that the tree grew from clk through buffers alone, without a
+# clock gate.
+set ungated {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend ungated $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again now that the clock is propagated.
+set ::clock_tree_built 1
+read_constraints func 1
+estimate_parasitics -placement
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin loads 25 fF, too much for a leaf of the register tree,
+# so each SRAM gets a BUFx12 of its own beside its pin. The buffer hangs on
+# the ungated net whose arrival, plus the buffer and the wire to it, lands
+# the SRAM 25 ps ahead of the mean arrival at the flops. An early SRAM clock
+# eases the 50 ps hold of its inputs and the setup of its read data. The
+# buffer and its wire took 60 ps plus 0.25 ps/um at SS on this floorplan.
+set flop_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $macro_masters} continue
+  set time [get_property $pin arrival_max_rise]
+  if {$time ne "" && $time ne "INF"} {
+    lappend flop_arrivals $time
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "CTS mean clock arrival at %d flops %.1f ps" [llength $flop_arrivals] $target]
+
+set candidates {}
+foreach net $ungated {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set time [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$driver getLocation] x y
+    lappend candidates [list $net $time $x $y]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach pin $sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time x y
+    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {abs($time + 60.0 + 0.25 * $distance - ($target - 25.0)) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  lassign $best net time x y
+  set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  set buffer [odb::dbInst_create [block] $buffer_master clkbuf_sram_$index]
+  set macro_box [[$pin getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - [dbu 2.5] - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + [dbu 2.5]}]
+  }
+  $buffer setLocation $buffer_x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create [block] clknet_sram_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  puts [format "CTS %s/clk on clkbuf_sram_%d from %s (%.1f ps, %.1f um)" [[$pin getInst] getName] $index [$net getName] $time $distance]
+  incr index
+}
+
+global_connect
+
+# LEGALIZATION
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set placement [utl::teeStringEnd]
+if {[regexp {DPL-\d+} $placement]} {
+  stop "check_placement failed after the tree"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $build/reports/4_1_cts.txt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 4_1_cts
