@@ -49,10 +49,17 @@ module crossbar_model
   int          meta_write_ready_percent = 100;
   bit          shuffle_reads = 0;             // reads may return in any order
   bit          shuffle_beats = 0;             // beat 1 of a read may come before beat 0
+  int          write_budget = -1;             // beats taken before write_ready is held low, -1 for no limit
 
   // MEMORY
   logic [255:0] data_memory [logic [31:0]];   // by byte address of each 32-byte half
   logic [63:0]  meta_memory [logic [31:0]];
+
+  typedef struct packed {
+    logic [35:0] place;
+    logic [3:0]  code;
+    int          beats;
+  } pending_code_t;
 
   // STATE
   logic [63:0]   random_state;
@@ -71,6 +78,10 @@ module crossbar_model
   bit            line_holding = 0;
   bit            line_outstanding = 0;
   write_entry_t  write_log [$];
+  bit            sector_owned [logic [31:0]]; // sectors of tiles evicted since the reset
+  bit            code_owned [logic [35:0]];   // line address and nibble of those tiles
+  bit            code_written [logic [39:0]]; // and the codes whose sector beats have all been taken
+  pending_code_t pending_codes [$];
 
   // COUNTERS FOR THE BENCH
   longint        last_return_edge = 0;
@@ -129,6 +140,20 @@ module crossbar_model
     end
   endfunction
 
+  function automatic void own_sector(logic [31:0] address);
+    sector_owned[address] = 1;
+  endfunction
+
+  // Sector beats arrive in eviction order, so the head of the queue is the tile being written.
+  function automatic void own_code(logic [31:0] line, int nibble, logic [3:0] code, int beats);
+    code_owned[{line, 4'(nibble)}] = 1;
+    if (beats == 0) begin
+      code_written[{line, 4'(nibble), code}] = 1;
+    end else begin
+      pending_codes.push_back('{{line, 4'(nibble)}, code, beats});
+    end
+  endfunction
+
   function automatic bit take_write(output write_entry_t entry);
     if (write_log.size() == 0) begin
       return 1'b0;
@@ -167,6 +192,10 @@ module crossbar_model
       line_holding = 0;
       line_outstanding = 0;
       sector_reads.delete();
+      sector_owned.delete();
+      code_owned.delete();
+      code_written.delete();
+      pending_codes.delete();
       for (int id = 0; id < 64; id++) begin
         beats_left[id] = 0;
       end
@@ -193,19 +222,35 @@ module crossbar_model
 
   // SECTOR WRITES
   task automatic step_write();
-    logic [31:0] half;
+    logic [31:0]   half;
+    pending_code_t head;
     if (write_waiting && (!write_valid || {write_addr, write_last, write_data} != write_seen)) begin
       fail($sformatf("mx_write changed before it was taken (address %08h)", write_seen[288:257]));
     end
-    write_ready = chance(write_ready_percent);
+    write_ready = write_budget != 0 && chance(write_ready_percent);
     write_waiting = write_valid && !write_ready;
     write_seen = {write_addr, write_last, write_data};
     if (write_valid && write_ready) begin
+      if (write_budget > 0) begin
+        write_budget--;
+      end
       if (write_addr[5:0] != 0) begin
         fail($sformatf("mx_write address %08h is not sector aligned", write_addr));
       end
+      if (!sector_owned.exists(write_addr)) begin
+        fail($sformatf("mx_write to sector %08h, which belongs to no tile evicted since the reset", write_addr));
+      end
       if (sector_reads.exists(write_addr) && sector_reads[write_addr] > 0) begin
         fail($sformatf("mx_write to sector %08h while a read of it is outstanding", write_addr));
+      end
+      if (pending_codes.size() > 0) begin
+        head = pending_codes.pop_front();
+        head.beats--;
+        if (head.beats == 0) begin
+          code_written[{head.place, head.code}] = 1;
+        end else begin
+          pending_codes.push_front(head);
+        end
       end
       half = write_addr + (write_last ? 32'd32 : 32'd0);
       data_memory[half] = write_data;
@@ -302,6 +347,7 @@ module crossbar_model
 
   // METADATA LINES
   task automatic step_meta_write();
+    logic [63:0] old_line;
     if (meta_write_waiting && (!meta_write_valid || {meta_write_addr, meta_write_data} != meta_write_seen)) begin
       fail($sformatf("mx_meta_write changed before it was taken (address %08h)", meta_write_seen[95:64]));
     end
@@ -311,6 +357,19 @@ module crossbar_model
     if (meta_write_valid && meta_write_ready) begin
       if (meta_write_addr[2:0] != 0) begin
         fail($sformatf("mx_meta_write address %08h is not line aligned", meta_write_addr));
+      end
+      old_line = peek_line(meta_write_addr);
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        if (meta_write_data[4*nibble +: 4] == old_line[4*nibble +: 4]) begin
+          continue;
+        end
+        if (!code_owned.exists({meta_write_addr, 4'(nibble)})) begin
+          fail($sformatf("mx_meta_write %08h changes the code of nibble %0d, which no tile evicted since the reset owns",
+                         meta_write_addr, nibble));
+        end else if (!code_written.exists({meta_write_addr, 4'(nibble), meta_write_data[4*nibble +: 4]})) begin
+          fail($sformatf("mx_meta_write %08h gives nibble %0d code %h before the last sector write of that tile",
+                         meta_write_addr, nibble, meta_write_data[4*nibble +: 4]));
+        end
       end
       meta_memory[meta_write_addr] = meta_write_data;
       line_writes_accepted++;

@@ -229,6 +229,7 @@ module dtc_tb;
   int          surface_of [logic [63:0]];
   int          surface_count = 0;
   int          packets_accepted = 0;
+  int          packets_at_reset = 0;
   logic [31:0] requested_data_base = '0;      // last base queued, accepted or not
   logic [31:0] requested_meta_base = '0;
 
@@ -260,6 +261,7 @@ module dtc_tb;
   int     fill_tile [int];
   int     fill_epoch [int];
   bit     fill_any [int];
+  bit     fill_settled [int];                 // takes no later eviction as a version
   int     fill_candidates [int];
   tile_t  fill_candidate [longint];
   logic [7:0] fill_mask [int];
@@ -402,6 +404,10 @@ module dtc_tb;
                                   (sectors == 1) ? fit.sector[256*half +: 256] : data[256*half +: 256],
                                   eviction_count, half == 2 * sectors - 1});
     end
+    for (int sector = 0; sector < sectors; sector++) begin
+      crossbar.own_sector(sector_address(epoch, tile, sector));
+    end
+    crossbar.own_code(line_address(epoch, tile), tile % 16, fit.code, 2 * sectors);
     if (sectors == 0) begin
       eviction_done_edge[eviction_count] = cycle + 1;
     end
@@ -410,7 +416,7 @@ module dtc_tb;
     // fills of the same tile and epoch still in flight may take either version
     foreach (pending_fills[index]) begin
       fill = pending_fills[index];
-      if (fill_tile[fill] == tile && fill_epoch[fill] == epoch && !fill_any[fill]) begin
+      if (fill_tile[fill] == tile && fill_epoch[fill] == epoch && !fill_any[fill] && !fill_settled[fill]) begin
         if (fill_candidates[fill] >= 8) begin
           fail("bench limit: more than eight versions for one fill");
         end else begin
@@ -464,6 +470,7 @@ module dtc_tb;
     fill_tile[fill] = tile;
     fill_epoch[fill] = epoch;
     fill_any[fill] = 0;
+    fill_settled[fill] = 0;
     fill_candidates[fill] = 1;
     fill_mask[fill] = 8'h01;
     fill_next_beat[fill] = 0;
@@ -607,6 +614,7 @@ module dtc_tb;
     crossbar_arm = ARM_NONE;
     requested_data_base = '0;
     requested_meta_base = '0;
+    packets_at_reset = packets_accepted;
     start_epoch(32'h0, 32'h0, 24'h0, 1'b1);
   endfunction
 
@@ -907,6 +915,37 @@ module dtc_tb;
     end
   endtask
 
+  // Waits until the crossbar has taken a read since the count given, then fixes the fill to the
+  // version it had, because a fill that is reading must return the tile it looked up.
+  task automatic settle_when_reading(int fill, int reads_before, string what);
+    int waited;
+    waited = 0;
+    while (crossbar.reads_accepted == reads_before) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: the fill never read its sectors", what));
+        return;
+      end
+    end
+    fill_settled[fill] = 1;
+  endtask
+
+  function automatic int config_count();
+    return (packets_accepted - packets_at_reset) % 16;
+  endfunction
+
+  // None packets until the configuration count reaches the value given
+  task automatic pad_config(int wanted);
+    int missing;
+    wait_evictions(1000, "padding packets");
+    missing = (wanted - config_count() + 16) % 16;
+    for (int packet = 0; packet < missing; packet++) begin
+      send_packet(3, random_next(random_state), random_next(random_state));
+    end
+    wait_evictions(1000, "padding packets");
+  endtask
+
   // Repeats the current base, waits for dc_idle and compares memory with the expected tiles.
   task automatic flush_and_check(string what);
     send_base(requested_data_base, requested_meta_base);
@@ -1164,6 +1203,8 @@ module dtc_tb;
     real    compressed_rate;
     real    raw_rate;
     int     evict_target;
+    real    long_rate [2];
+    int     most_in_flight;
 
     evict_target = (dtc_pkg::LANES >= 64) ? 16 : 24;
     set_crossbar_fast(24);
@@ -1224,6 +1265,34 @@ module dtc_tb;
       end
     end
 
+    // compressed fills at long read latencies
+    for (int pass = 0; pass < 2; pass++) begin
+      crossbar.read_latency_min = (pass == 0) ? 200 : 250;
+      crossbar.read_latency_max = crossbar.read_latency_min;
+      first = fill_count;
+      for (int index = 0; index < 128; index++) begin
+        request_fill(32'h800 + index % 64);
+      end
+      most_in_flight = 0;
+      for (int waited = 0; fill_queue.size() != 0 || fill_driving || pending_fills.size() != 0; waited++) begin
+        @(negedge clk);
+        if (crossbar.reads_accepted - crossbar.returns_accepted / 2 > most_in_flight) begin
+          most_in_flight = crossbar.reads_accepted - crossbar.returns_accepted / 2;
+        end
+        if (waited > 20000) begin
+          fail("long latency fills: not done after 20000 cycles");
+          break;
+        end
+      end
+      long_rate[pass] = real'(fill_beat0_edge[first + 127] - fill_beat0_edge[first + 32]) / 95.0;
+      $display("compressed fills at read latency %0d: %0.2f cycles a tile, %0d reads in flight at most",
+               crossbar.read_latency_min, long_rate[pass], most_in_flight);
+    end
+    set_crossbar_fast(24);
+    if (long_rate[0] > 4.0) begin
+      fail($sformatf("compressed fill takes %0.2f cycles a tile at a 200-cycle read latency, target 4", long_rate[0]));
+    end
+
     background_evict = 0;
     wait_quiet(20000, "workload drain");
     flush_and_check("workload codes");
@@ -1266,6 +1335,7 @@ module dtc_tb;
     tile_t new_tile;
     int    coincident;
     int    reads_before;
+    int    fill;
 
     set_crossbar_fast(10);
     send_base(DATA_B, META_B);
@@ -1426,6 +1496,133 @@ module dtc_tb;
     request_fill(32'h517);
     set_crossbar_fast(10);
     flush_and_check("ordering codes");
+
+    // every fill table entry against an eviction of its own tile
+    for (int tile = 0; tile < 8; tile++) begin
+      send_tile(32'h600 + tile, make_tile(0));
+    end
+    flush_and_check("fill table setup");
+    crossbar.read_latency_min = 200;
+    crossbar.read_latency_max = 200;
+    for (int entry = 0; entry < 64; entry++) begin
+      fill = fill_count;
+      reads_before = crossbar.reads_accepted;
+      request_fill(32'h600 + entry % 8);
+      settle_when_reading(fill, reads_before, "fill table entry");
+      send_tile(32'h600 + entry % 8, make_tile((entry % 3 == 0) ? 3 : 0));
+      wait_quiet(5000, "fill table entry");
+    end
+    set_crossbar_fast(10);
+    flush_and_check("fill table codes");
+
+    // The rounds run with stamps below 8, from 8 to 15, and again on both sides of the wrap.
+    for (int tile = 0; tile < 20; tile++) begin
+      send_tile(32'h40 + tile, make_tile((tile % 4 == 0) ? 1 : 0));
+    end
+    flush_and_check("stamp rounds setup");
+    for (int round = 0; round < 4; round++) begin
+      pad_config((round % 2 == 0) ? 0 : 8);
+      $display("ordering round %0d from configuration count %0d", round, config_count());
+      ordering_round(round);
+    end
+    flush_and_check("stamp rounds codes");
+
+    // MURPHI COUNTEREXAMPLES
+    // fill, repeated base, eviction of the tile: the fill completes with the old tile
+    crossbar.meta_latency = 200;
+    request_fill(32'h9100);
+    request_fill(32'h50);
+    send_base(requested_data_base, requested_meta_base);
+    send_tile(32'h50, make_tile(1));
+    wait_quiet(5000, "fill before a repeated base and an eviction");
+    request_fill(32'h50);
+    wait_quiet(5000, "fill after a repeated base and an eviction");
+    set_crossbar_fast(10);
+
+    // fill, repeated base, raw eviction: no sector written while the fill reads it
+    crossbar.read_latency_min = 200;
+    crossbar.read_latency_max = 200;
+    request_fill(32'h51);
+    send_base(requested_data_base, requested_meta_base);
+    send_tile(32'h51, make_tile(0));
+    wait_quiet(5000, "fill before a repeated base and a raw eviction");
+    request_fill(32'h51);
+    wait_quiet(5000, "fill after a repeated base and a raw eviction");
+    set_crossbar_fast(10);
+
+    // fill of a clear tile before a clear value packet returns the old clear value
+    send_tile(32'h52, constant_tile(epoch_clear[epoch]));
+    wait_quiet(5000, "clear tile setup");
+    fill_ready_hold = 1;
+    request_fill(32'h52);
+    wait_requests(1000, "clear fill before a clear value packet");
+    send_clear(24'h000001);
+    wait_evictions(1000, "clear fill before a clear value packet");
+    wait_cycles(300);
+    fill_ready_hold = 0;
+    request_fill(32'h52);
+    wait_quiet(5000, "clear fill before a clear value packet");
+    send_clear(24'h000000);
+
+    // DR-1 fill queued behind a line miss is never looked up under the next base
+    crossbar.meta_latency = 200;
+    request_fill(32'h9200);
+    request_fill(32'h53);
+    send_base(DATA_B, META_B);
+    request_fill(32'h53);
+    wait_quiet(5000, "fill before a base change");
+    set_crossbar_fast(10);
+    send_base(DATA_A, META_A);
+    flush_and_check("counterexample codes");
+  endtask
+
+  task automatic ordering_round(int round);
+    int tile;
+    tile = 32'h40 + 4 * round;
+
+    // The conflicting fill writes back the stalled tile's line if its update was posted early, and
+    // the tiles behind it fill eviction staging while the first sector is half written.
+    wait_quiet(5000, "stalled eviction setup");
+    crossbar.write_budget = 1;
+    send_tile(tile, make_tile(0));
+    wait_evictions(1000, "stalled eviction");
+    wait_cycles(100);
+    request_fill(tile + 32'h1000);
+    request_fill(tile);
+    for (int index = 0; index < 72; index++) begin
+      send_tile(32'h700 + index, make_tile(0));
+    end
+    wait_cycles(300);
+    crossbar.write_budget = -1;
+    wait_quiet(10000, "fill after a stalled eviction");
+
+    // R2-1 with a repeated base and a raw eviction
+    crossbar.read_latency_min = 200;
+    crossbar.read_latency_max = 200;
+    request_fill(tile + 1);
+    send_base(requested_data_base, requested_meta_base);
+    send_tile(tile + 1, make_tile(0));
+    wait_quiet(5000, "R2-1 with a repeated base");
+    request_fill(tile + 1);
+    wait_quiet(5000, "R2-1 refill");
+
+    // DR-4 with fill staging full and dc_fill_ready low
+    crossbar.read_latency_min = 100;
+    crossbar.read_latency_max = 100;
+    fill_ready_hold = 1;
+    for (int index = 0; index < 24; index++) begin
+      request_fill(32'h500 + index);
+    end
+    wait_cycles(200);
+    send_tile(32'h500 + round, make_tile(0));
+    send_tile(32'h50C + round, make_tile(1));
+    wait_cycles(300);
+    fill_ready_hold = 0;
+    wait_quiet(5000, "DR-4 round");
+    request_fill(32'h500 + round);
+    request_fill(32'h50C + round);
+    wait_quiet(5000, "DR-4 round refill");
+    set_crossbar_fast(10);
   endtask
 
   // CONFIG TEST
@@ -1541,6 +1738,45 @@ module dtc_tb;
     $display("tokens: %0d packets taken during the line read", packets_accepted - accepted_before);
     crossbar.meta_latency = 12;
     wait_quiet(20000, "tokens outstanding");
+
+    // token limit with the first flush held on its line write-back
+    send_tile(32'h7780, make_tile(0));
+    wait_quiet(10000, "token limit setup");
+    crossbar.meta_write_ready_percent = 0;
+    accepted_before = packets_accepted;
+    for (int packet = 0; packet < 20; packet++) begin
+      send_base(requested_data_base, requested_meta_base);
+    end
+    wait_cycles(600);
+    $display("tokens: %0d base packets taken while the first flush waits", packets_accepted - accepted_before);
+    if (packets_accepted - accepted_before != 15) begin
+      fail($sformatf("%0d base packets taken while the first flush waits, expected the limit of 15",
+                     packets_accepted - accepted_before));
+    end
+    crossbar.meta_write_ready_percent = 100;
+    wait_quiet(20000, "token limit");
+    if (packets_accepted - accepted_before != 20) begin
+      fail($sformatf("token limit: %0d of 20 base packets taken", packets_accepted - accepted_before));
+    end
+    flush_and_check("token limit");
+
+    // MURPHI COUNTEREXAMPLE
+    // A tile recorded clear survives a reset only because the repeated base flushes its line.
+    send_tile(32'h350, make_tile(0));
+    flush_and_check("recorded clear setup");
+    send_clear(24'h000001);
+    send_tile(32'h350, constant_tile(24'h000001));
+    send_base(requested_data_base, requested_meta_base);
+    wait_quiet(10000, "recorded clear before a reset");
+    reset_block(4, 1'b1);
+    store_value[store_key(epoch, 32'h350)] = constant_tile(24'h000001);
+    store_code[store_key(epoch, 32'h350)] = CODE_CLEAR;
+    send_base(DATA_A, META_A);
+    send_clear(24'h000001);
+    wait_sweep();
+    request_fill(32'h350);
+    wait_quiet(10000, "recorded clear after a reset");
+    send_clear(24'h000000);
 
     // bases that wrap modulo 2^32
     send_base(DATA_C, META_C);
@@ -1689,6 +1925,56 @@ module dtc_tb;
       arm_evict_beat = point;
       arm_and_run($sformatf("reset at evict position %0d", point));
     end
+    reset_with_held_results();
+  endtask
+
+  // Fit results wait behind a stalled mx_write when the reset comes, and none may reach memory after it.
+  task automatic reset_with_held_results();
+    tile_t      old_value [12];
+    logic [3:0] old_code [12];
+    tile_t      stored;
+    bit         defined;
+    int         tile;
+
+    for (int index = 0; index < 12; index++) begin
+      send_tile(32'h680 + index, make_tile(0));
+    end
+    flush_and_check("held results setup");
+    for (int index = 0; index < 12; index++) begin
+      old_value[index] = store_value[store_key(epoch, 32'h680 + index)];
+      old_code[index] = store_code[store_key(epoch, 32'h680 + index)];
+    end
+
+    crossbar.write_budget = 0;
+    for (int index = 0; index < 12; index++) begin
+      send_tile(32'h680 + index, make_tile((index % 3 == 0) ? 0 : (index % 3 == 1) ? 4 : 1));
+    end
+    wait_evictions(2000, "held results");
+    wait_cycles(200);
+    reset_block(4, 1'b0);
+    crossbar.write_budget = -1;
+    wait_sweep();
+
+    send_base(DATA_A, META_A);
+    for (int index = 0; index < 6; index++) begin
+      send_tile(32'h6C0 + index, any_tile());
+      request_fill(32'h6C0 + index);
+    end
+    flush_and_check("held results");
+    for (int index = 0; index < 12; index++) begin
+      tile = 32'h680 + index;
+      if (memory_code(epoch, tile) != old_code[index]) begin
+        fail($sformatf("tile %05h, held at the reset, has code %h in memory, expected %h", tile,
+                       memory_code(epoch, tile), old_code[index]));
+      end else begin
+        stored = memory_tile(epoch, tile, defined);
+        if (stored != old_value[index]) begin
+          fail($sformatf("tile %05h, held at the reset, changed in memory", tile));
+        end
+      end
+      request_fill(tile);
+    end
+    wait_quiet(10000, "held results fills");
   endtask
 
   task automatic test_reset_fill();
@@ -1718,6 +2004,8 @@ module dtc_tb;
 
   task automatic test_reset_mx();
     int points [7];
+    int lines_before;
+    int resets_before;
     points = '{ARM_WRITE_BEAT0, ARM_WRITE_BEAT1, ARM_READ, ARM_RETURN_BEAT0, ARM_RETURN_BEAT1, ARM_META_READ,
                ARM_META_WRITE};
     reset_traffic_setup();
@@ -1741,6 +2029,39 @@ module dtc_tb;
       end
       arm_and_run($sformatf("reset at east point %0d", points[index]));
     end
+
+    // MURPHI COUNTEREXAMPLE
+    // An update misses, the reset comes during its line read, and the crossbar drops the late return.
+    set_crossbar_fast(12);
+    flush_and_check("stale line setup");
+    crossbar.meta_latency = 300;
+    crossbar_arm_after = 0;
+    crossbar_arm = ARM_META_READ;
+    lines_before = crossbar.line_reads_accepted;
+    resets_before = resets_done;
+    send_tile(32'h20, make_tile(0));
+    while (resets_done == resets_before || in_reset) begin
+      @(negedge clk);
+      if (!in_reset && resets_done == resets_before && quiet()) begin
+        fail("stale line: the update never read its line");
+        break;
+      end
+    end
+    set_crossbar_fast(12);
+    wait_sweep();
+    send_base(DATA_A, META_A);
+    request_fill(32'h1020);
+    request_fill(32'h21);
+    send_tile(32'h1021, make_tile(1));
+    send_tile(32'h22, make_tile(2));
+    request_fill(32'h1021);
+    request_fill(32'h22);
+    flush_and_check("stale line");
+    for (int tile = 0; tile < 4; tile++) begin
+      request_fill(32'h20 + tile);
+      request_fill(32'h1020 + tile);
+    end
+    wait_quiet(10000, "stale line fills");
   endtask
 
   // RANDOM RESETS TEST
