@@ -336,16 +336,38 @@ module evict_intake
   end
 
   // HAZARD COMPARE
-  // A tile whose last beat is in the input register has not reached the table.
-  // It is compared on its own to close that one-cycle window.
+  // Both compares are registered and so answer for the hazard_tile and
+  // hazard_count of the cycle before. The fill side holds both for a cycle
+  // before it uses hazard_hit. The table at any edge holds only entries that
+  // were in it, or arriving, in the cycle before, so table_hit misses nothing
+  // older. A tile whose last beat is in the input register is arriving now.
+  // Its tile number was loaded at beat 0 and its stamp cannot step at the
+  // edge of beat 3, so the compare from the cycle before (current_match)
+  // holds for it.
+  logic table_hit;
+  logic current_match;
+  logic current_match_now;
+
   always_comb begin
     for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
       entry_match[entry] = entry_valid[entry] & (entry_tile[entry] == hazard_tile) & (entry_stamp[entry] == hazard_count);
     end
   end
 
-  assign arriving_match = complete_tile & (current_tile == hazard_tile) & (config_count == hazard_count);
-  assign hazard_hit = (|entry_match) | arriving_match;
+  assign current_match_now = (current_tile == hazard_tile) & (config_count == hazard_count);
+  assign arriving_match = complete_tile & current_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      table_hit <= 1'b0;
+      current_match <= 1'b0;
+    end else begin
+      table_hit <= (|entry_match) | (complete_tile & current_match_now);
+      current_match <= current_match_now;
+    end
+  end
+
+  assign hazard_hit = table_hit | arriving_match;
 
   // TOKEN FIFO
   // Every token records the table position of the tile after it, which keeps

@@ -37,7 +37,7 @@ module fill_decoder
   localparam int PLANES = 3;
   localparam int VALUE_BITS = 26;       // S[25:2] is the depth, so higher bits are not kept
   localparam int LANE_PIXELS = 16;
-  localparam int OUTPUT_SLOTS = 3;
+  localparam int OUTPUT_SLOTS = 4;
 
   typedef enum logic [1:0] {
     KIND_CLEAR,
@@ -71,8 +71,7 @@ module fill_decoder
   logic [2:0]                             emit_step;
   logic [5:0]                             emit_slot;
   logic [127:0]                           emit_select;
-  logic [PLANES-1:0][VALUE_BITS-1:0]      emit_even_base;    // rows 2b and 2b+1 of the next beat
-  logic [PLANES-1:0][VALUE_BITS-1:0]      emit_odd_base;
+  logic [PLANES-1:0][VALUE_BITS-1:0]      emit_even_base;    // row 2b of the next beat
   logic [PLANES-1:0][VALUE_BITS-1:0]      emit_gradient_x;
   logic [PLANES-1:0][VALUE_BITS-1:0]      emit_gradient_y;
   logic                                   emit_finish;
@@ -82,19 +81,55 @@ module fill_decoder
   logic                                   raw_output_step;
 
   // OUTPUT CREDITS
+  logic       plane_landing;
+  logic       plane_ready;
   logic       landing_valid;
-  logic [1:0] output_count;
+  logic [2:0] output_count;
   logic       credit;
 
   // CAPTURED SECTOR
   logic [255:0] captured_low;
   logic [111:0] captured_high;
 
+  // RECORD REGISTER
+  // Records are taken into their own register while it is empty, so that
+  // record_ready is a flop and the emit control stays inside this unit.
+  logic                  next_valid;
+  logic [3:0]            next_code;
+  logic [5:0]            next_slot;
+  logic [DEPTH_BITS-1:0] next_clear_value;
+  logic                  next_clk;
+
+  assign record_ready = ~next_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      next_valid <= 1'b0;
+    end else if (record_valid & ~next_valid) begin
+      next_valid <= 1'b1;
+    end else if (record_take) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk(clk),
+    .enable(record_valid & ~next_valid),
+    .scan_en(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_code <= record_code;
+    next_slot <= record_slot;
+    next_clear_value <= record_clear_value;
+  end
+
   // FETCH CONTROL
   always_comb begin
-    if (record_code == CODE_CLEAR) begin
+    if (next_code == CODE_CLEAR) begin
       record_kind = KIND_CLEAR;
-    end else if (record_code == CODE_PLANES_1 || record_code == CODE_PLANES_2 || record_code == CODE_PLANES_3) begin
+    end else if (next_code == CODE_PLANES_1 || next_code == CODE_PLANES_2 || next_code == CODE_PLANES_3) begin
       record_kind = KIND_PLANES;
     end else begin
       record_kind = KIND_RAW;
@@ -103,8 +138,7 @@ module fill_decoder
 
   assign fetch_complete = fetch_valid & ((fetch_kind != KIND_PLANES) | (&fetch_have));
   assign handoff = fetch_complete & (~emit_valid | emit_finish);
-  assign record_ready = ~fetch_valid | handoff;
-  assign record_take = record_valid & record_ready;
+  assign record_take = next_valid & (~fetch_valid | handoff);
 
   assign fetch_want[0] = fetch_valid & (fetch_kind == KIND_PLANES) & ~fetch_issued[0] & beat0_arrived[fetch_slot];
   assign fetch_want[1] = fetch_valid & (fetch_kind == KIND_PLANES) & ~fetch_issued[1] & beat1_arrived[fetch_slot];
@@ -154,8 +188,8 @@ module fill_decoder
 
   always_ff @(posedge fetch_clk) begin
     fetch_kind <= record_kind;
-    fetch_slot <= record_slot;
-    fetch_clear_value <= record_clear_value;
+    fetch_slot <= next_slot;
+    fetch_clear_value <= next_clear_value;
   end
 
   // Beat 0 of the sector is kept whole. Of beat 1 only bits 111:0 carry
@@ -209,7 +243,7 @@ module fill_decoder
   assign raw_slot = emit_slot;
   assign raw_arrived = emit_step[0] ? beat1_arrived[raw_slot] : beat0_arrived[raw_slot];
   assign raw_output_step = (emit_step != 3'd0) & (emit_step != 3'd3);
-  assign credit = ({1'b0, landing_valid} + {1'b0, output_count}) < 3'(OUTPUT_SLOTS);
+  assign credit = (3'(landing_valid) + 3'(plane_landing) + output_count) < 3'(OUTPUT_SLOTS);
 
   assign emit_launch = emit_valid & (emit_kind != KIND_RAW) & credit;
   assign raw_read = emit_valid & (emit_kind == KIND_RAW) & raw_arrived & ~fetch_read & (credit | ~raw_output_step);
@@ -278,8 +312,17 @@ module fill_decoder
     end
   end
 
-  // The two row bases step by 2*gy at every launch, which keeps the
-  // beat index out of the adders.
+  // The even row base steps by 2*gy at every launch, which keeps the beat
+  // index out of the adders. The odd row adds gy in the launch stage.
+  // The load is selected from registers alone, to keep the late handoff off
+  // the 78 data muxes. The select is also true at the last launch of a tile,
+  // where the base is loaded with whatever the fetch stage holds. That value
+  // is never used, because the launch stage has already taken the old base
+  // and the next tile loads its own at handoff.
+  logic base_load_phase;
+
+  assign base_load_phase = ~emit_valid | (emit_kind == KIND_RAW) | (emit_step[1:0] == 2'd3);
+
   clock_gate u_emit_base_gate (
     .clk(clk),
     .enable(emit_plane_load | emit_launch),
@@ -289,32 +332,25 @@ module fill_decoder
 
   for (genvar k = 0; k < PLANES; k++) begin : g_base
     logic [VALUE_BITS-1:0] start_even;
-    logic [VALUE_BITS-1:0] start_odd;
     logic [VALUE_BITS-1:0] even;
-    logic [VALUE_BITS-1:0] odd;
 
     always_comb begin
       if (fetch_kind == KIND_CLEAR) begin
         start_even = (k == 0) ? {fetch_clear_value, 2'b00} : '0;
-        start_odd = start_even;
       end else begin
         start_even = sector_base[k];
-        start_odd = sector_base[k] + sector_gradient_y[k];
       end
     end
 
     always_ff @(posedge emit_base_clk) begin
-      if (emit_plane_load) begin
+      if (base_load_phase) begin
         even <= start_even;
-        odd <= start_odd;
       end else begin
         even <= even + (emit_gradient_y[k] << 1);
-        odd <= odd + (emit_gradient_y[k] << 1);
       end
     end
 
     assign emit_even_base[k] = even;
-    assign emit_odd_base[k] = odd;
   end
 
   // STAGING READ PORT
@@ -335,7 +371,7 @@ module fill_decoder
   // LAUNCH REGISTERS
   logic [PLANES-1:0][1:0][VALUE_BITS-1:0] row_base;
   logic [PLANES-1:0][3:0][VALUE_BITS-1:0] row_multiple;     // 1, 3, 5 and 7 times gx
-  logic [31:0]                            row_select;
+  logic [LANE_PIXELS-1:0][PLANES-1:0]     row_pick;         // one-hot plane of every pixel
   logic [1:0]                             row_beat;
   logic                                   row_clk;
 
@@ -357,7 +393,7 @@ module fill_decoder
 
     always_ff @(posedge row_clk) begin
       even_base <= emit_even_base[k];
-      odd_base <= emit_odd_base[k];
+      odd_base <= emit_even_base[k] + emit_gradient_y[k];
       multiple[0] <= gradient_x;
       multiple[1] <= gradient_x + (gradient_x << 1);
       multiple[2] <= gradient_x + (gradient_x << 2);
@@ -368,8 +404,17 @@ module fill_decoder
     assign row_multiple[k] = multiple;
   end
 
+  // Selector 3 is never written and decodes as plane 2. The selectors are
+  // decoded before the launch register, so that every pixel has its own
+  // one-hot select flops next to its muxes.
+  function automatic logic [PLANES-1:0] pick_of(input logic [1:0] selector);
+    pick_of = {selector[1], selector == 2'd1, selector == 2'd0};
+  endfunction
+
   always_ff @(posedge row_clk) begin
-    row_select <= emit_select[{emit_step[1:0], 5'd0} +: 32];
+    for (int p = 0; p < LANE_PIXELS; p++) begin
+      row_pick[p] <= pick_of(emit_select[{emit_step[1:0], 5'd0} + 2 * p +: 2]);
+    end
     row_beat <= emit_step[1:0];
   end
 
@@ -380,30 +425,21 @@ module fill_decoder
     localparam int ROW = p / 8;
     localparam int COLUMN = p % 8;
 
-    logic [1:0]                 select;
+    logic [PLANES-1:0]          pick;
     logic [VALUE_BITS-1:0]      base;
     logic [3:0][VALUE_BITS-1:0] multiple;
     logic [VALUE_BITS-1:0]      column_term;
     logic [VALUE_BITS-1:0]      value;
 
-    assign select = row_select[2*p +: 2];
+    assign pick = row_pick[p];
 
-    // Selector 3 is never written and decodes as plane 2.
     always_comb begin
-      case (select)
-        2'd0: begin
-          base = row_base[0][ROW];
-          multiple = row_multiple[0];
-        end
-        2'd1: begin
-          base = row_base[1][ROW];
-          multiple = row_multiple[1];
-        end
-        default: begin
-          base = row_base[2][ROW];
-          multiple = row_multiple[2];
-        end
-      endcase
+      base = '0;
+      multiple = '0;
+      for (int k = 0; k < PLANES; k++) begin
+        base = base | ({VALUE_BITS{pick[k]}} & row_base[k][ROW]);
+        multiple = multiple | ({4 * VALUE_BITS{pick[k]}} & row_multiple[k]);
+      end
     end
 
     always_comb begin
@@ -423,10 +459,29 @@ module fill_decoder
     assign plane_beat[DEPTH_BITS*p +: DEPTH_BITS] = value[VALUE_BITS-1:2];
   end
 
+  // PIXEL REGISTER
+  // The pixel sums are registered before the landing and skid muxes, so a
+  // plane beat lands two cycles after its launch.
+  logic [BEAT_BITS-1:0] pixel_data;
+  logic [1:0]           pixel_beat;
+  logic                 pixel_clk;
+
+  clock_gate u_pixel_gate (
+    .clk(clk),
+    .enable(plane_landing),
+    .scan_en(scan_en),
+    .gated_clk(pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_data <= plane_beat;
+    pixel_beat <= row_beat;
+  end
+
   // RAW GEARBOX
   logic                 raw_landing;
+  logic                 raw_landing_output;     // the landing beat completes an output beat
   logic [2:0]           raw_landing_step;
-  logic                 plane_landing;
   logic [255:0]         raw_hold;
   logic [BEAT_BITS-1:0] raw_beat;
   logic [1:0]           raw_beat_index;
@@ -435,10 +490,14 @@ module fill_decoder
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       raw_landing <= 1'b0;
+      raw_landing_output <= 1'b0;
       plane_landing <= 1'b0;
+      plane_ready <= 1'b0;
     end else begin
       raw_landing <= raw_read;
+      raw_landing_output <= raw_read & raw_output_step;
       plane_landing <= emit_launch;
+      plane_ready <= plane_landing;
     end
   end
 
@@ -477,23 +536,29 @@ module fill_decoder
   end
 
   // OUTPUT REGISTER AND SKID
-  // Three beats of storage cover the two cycles from a launch to its landing,
-  // so launches never wait on dc_fill_ready.
+  // Four beats of storage cover the three cycles from a launch to its
+  // landing, so launches never wait on dc_fill_ready.
+  localparam int SKID_DEPTH = OUTPUT_SLOTS - 1;
+
   logic [BEAT_BITS-1:0] landing_data;
   logic [1:0]           landing_beat;
-  logic [BEAT_BITS+1:0] skid [2];
-  logic                 skid_write_pointer;
-  logic                 skid_read_pointer;
+  logic [BEAT_BITS+1:0] skid [SKID_DEPTH];
+  logic [1:0]           skid_write_pointer;
+  logic [1:0]           skid_read_pointer;
   logic [1:0]           skid_count;
   logic                 output_accept;
   logic                 output_load;
   logic                 skid_push;
   logic                 skid_pop;
 
-  assign landing_valid = plane_landing | (raw_landing & (raw_landing_step != 3'd0) & (raw_landing_step != 3'd3));
-  assign landing_data = plane_landing ? plane_beat : raw_beat;
-  assign landing_beat = plane_landing ? row_beat : raw_beat_index;
-  assign output_count = {1'b0, dc_fill_valid} + skid_count;
+  function automatic logic [1:0] skid_next(input logic [1:0] pointer);
+    skid_next = (pointer == 2'(SKID_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  assign landing_valid = plane_ready | raw_landing_output;
+  assign landing_data = plane_ready ? pixel_data : raw_beat;
+  assign landing_beat = plane_ready ? pixel_beat : raw_beat_index;
+  assign output_count = 3'(dc_fill_valid) + 3'(skid_count);
 
   assign output_accept = dc_fill_valid & dc_fill_ready;
   assign output_load = (~dc_fill_valid | output_accept) & ((skid_count != '0) | landing_valid);
@@ -503,8 +568,8 @@ module fill_decoder
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       dc_fill_valid <= 1'b0;
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
+      skid_write_pointer <= '0;
+      skid_read_pointer <= '0;
       skid_count <= '0;
     end else begin
       if (output_load) begin
@@ -512,19 +577,23 @@ module fill_decoder
       end else if (output_accept) begin
         dc_fill_valid <= 1'b0;
       end
-      skid_write_pointer <= skid_write_pointer ^ skid_push;
-      skid_read_pointer <= skid_read_pointer ^ skid_pop;
+      if (skid_push) begin
+        skid_write_pointer <= skid_next(skid_write_pointer);
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= skid_next(skid_read_pointer);
+      end
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_skid
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic                 entry_clk;
     logic [BEAT_BITS+1:0] entry;
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(skid_push & (skid_write_pointer == 1'(i))),
+      .enable(skid_push & (skid_write_pointer == 2'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -554,6 +623,6 @@ module fill_decoder
   end
 
   // IDLE
-  assign idle = ~fetch_valid & ~emit_valid & ~raw_landing & ~plane_landing & ~dc_fill_valid & (skid_count == '0);
+  assign idle = ~next_valid & ~fetch_valid & ~emit_valid & ~raw_landing & ~plane_landing & ~plane_ready & ~dc_fill_valid & (skid_count == '0);
 
 endmodule

@@ -81,6 +81,7 @@ module fill_request
 
   // CHECK REGISTER
   logic                         check_valid;
+  logic                         check_settled;
   logic [TILE_BITS-1:0]         check_tile;
   logic [CONFIG_COUNT_BITS-1:0] check_stamp;
   logic                         check_enter;
@@ -99,10 +100,13 @@ module fill_request
   logic                  issue_allocated;
   logic [3:0]            issue_code;
   logic [5:0]            issue_entry;
-  logic [31:0]           issue_base;
+  logic [12:0]           issue_unit_low;
+  logic [1:0]            issue_unit_carry;
+  logic [12:0]           issue_base_high;
+  logic [7:0]            issue_tile_high;
+  logic [25:0]           read_unit;       // sector address in 64-byte units
   logic [DEPTH_BITS-1:0] issue_clear_value;
   logic [5:0]            issue_slot;
-  logic [1:0]            issue_sector;
   logic [1:0]            issue_reads_left;
   logic                  issue_open;
   logic                  issue_leave;
@@ -207,16 +211,20 @@ module fill_request
   // HAZARD CHECK
   // The fill enters the in-flight table in the same cycle in which it passes
   // the check, so an eviction either sees it there or was seen by it.
+  // Intake registers its table compare, so hazard_hit is only trusted once
+  // the check register has held the fill for a cycle (check_settled).
   assign hazard_tile = check_tile;
   assign hazard_count = check_stamp;
-  assign check_enter = check_valid & (check_stamp == applied_count) & ~hazard_hit
+  assign check_enter = check_settled & (check_stamp == applied_count) & ~hazard_hit
                      & ~table_valid[table_pointer] & lookup_open;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       check_valid <= 1'b0;
+      check_settled <= 1'b0;
     end else begin
       check_valid <= queue_to_check | (check_valid & ~check_enter);
+      check_settled <= check_valid & ~check_enter;
     end
   end
 
@@ -250,12 +258,14 @@ module fill_request
   assign unlooked_count = (lookup_stage_valid & ~lookup_held) ? lookup_stage_stamp : unchecked_count;
 
   // LOOKUP STAGE
-  logic        lookup_request;
-  logic [3:0]  held_code;
-  logic [31:0] held_base;
+  logic                  lookup_request;
+  logic [3:0]            held_code;
+  logic [12:0]           held_unit_low;
+  logic [1:0]            held_unit_carry;
+  logic [12:0]           held_base_high;
   logic [DEPTH_BITS-1:0] held_clear_value;
-  logic [31:0] lookup_base;
-  logic [3:0]  lookup_kind;
+  logic [14:0]           lookup_unit_low;
+  logic [3:0]            lookup_kind;
 
   assign lookup_open = ~lookup_stage_valid | lookup_leave;
   assign lookup_leave = lookup_stage_valid & (lookup_held | lookup_done) & issue_open;
@@ -289,9 +299,11 @@ module fill_request
     lookup_stage_entry <= table_pointer;
   end
 
-  // Sector 0 address 192*tile + data base, with the base copied at lookup.
+  // Sector 0 sits at data base + 192*tile, with the base copied at lookup.
+  // In 64-byte units that is base + tile + 2*tile, added here for the low 13
+  // bits and at allocation for the high 13, to keep each carry chain short.
   always_comb begin
-    lookup_base = lookup_data_base + {5'd0, lookup_stage_tile, 7'd0} + {6'd0, lookup_stage_tile, 6'd0};
+    lookup_unit_low = 15'(lookup_data_base[18:6]) + 15'(lookup_stage_tile[12:0]) + 15'({lookup_stage_tile[11:0], 1'b0});
     if (lookup_code == CODE_CLEAR || lookup_code == CODE_PLANES_1 || lookup_code == CODE_PLANES_2 || lookup_code == CODE_PLANES_3) begin
       lookup_kind = lookup_code;
     end else begin
@@ -310,7 +322,9 @@ module fill_request
 
   always_ff @(posedge held_clk) begin
     held_code <= lookup_kind;
-    held_base <= lookup_base;
+    held_unit_low <= lookup_unit_low[12:0];
+    held_unit_carry <= lookup_unit_low[14:13];
+    held_base_high <= lookup_data_base[31:19];
     held_clear_value <= lookup_clear_value;
   end
 
@@ -366,9 +380,20 @@ module fill_request
 
   always_ff @(posedge issue_clk) begin
     issue_entry <= lookup_stage_entry;
-    issue_code <= lookup_held ? held_code : lookup_kind;
-    issue_base <= lookup_held ? held_base : lookup_base;
-    issue_clear_value <= lookup_held ? held_clear_value : lookup_clear_value;
+    issue_tile_high <= lookup_stage_tile[19:12];
+    if (lookup_held) begin
+      issue_code <= held_code;
+      issue_unit_low <= held_unit_low;
+      issue_unit_carry <= held_unit_carry;
+      issue_base_high <= held_base_high;
+      issue_clear_value <= held_clear_value;
+    end else begin
+      issue_code <= lookup_kind;
+      issue_unit_low <= lookup_unit_low[12:0];
+      issue_unit_carry <= lookup_unit_low[14:13];
+      issue_base_high <= lookup_data_base[31:19];
+      issue_clear_value <= lookup_clear_value;
+    end
   end
 
   logic issue_slot_clk;
@@ -383,10 +408,10 @@ module fill_request
   always_ff @(posedge issue_slot_clk) begin
     if (allocate) begin
       issue_slot <= ring_head;
-      issue_sector <= '0;
+      read_unit <= {issue_base_high + 13'(issue_tile_high[7:1]) + issue_tile_high + 13'(issue_unit_carry), issue_unit_low};
     end else begin
       issue_slot <= issue_slot + 1'b1;
-      issue_sector <= issue_sector + 1'b1;
+      read_unit <= read_unit + 1'b1;
     end
   end
 
@@ -400,7 +425,7 @@ module fill_request
   );
 
   always_ff @(posedge read_clk) begin
-    mx_read_addr <= issue_base + {24'd0, issue_sector, 6'd0};
+    mx_read_addr <= {read_unit, 6'd0};
     mx_read_id <= issue_slot;
   end
 

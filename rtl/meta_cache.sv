@@ -146,6 +146,7 @@ module meta_cache
   // CONFIGURATION
   logic [25:0]           data_base;     // bits 31:6
   logic [28:0]           meta_base;     // bits 31:3
+  logic [12:0]           meta_base_high_next;   // meta_base[28:16] + 1
   logic [DEPTH_BITS-1:0] clear_value;
 
   // LINE PORT REGISTERS
@@ -443,8 +444,16 @@ module meta_cache
   logic        read_clk;
 
   assign victim_index = (state == FLUSH_CHECK) ? sweep_index : op_tile[11:4];
-  assign victim_line = meta_base + {13'd0, read_tag, victim_index};
-  assign miss_line = meta_base + {13'd0, op_tile[19:4]};
+  // The line offset is 16 bits wide, so only the low 16 bits of the base are
+  // added after the tag read. The high bits take the carry by a select
+  // between meta_base and the copy plus one that is kept with it.
+  logic [16:0] victim_low;
+  logic [16:0] miss_low;
+
+  assign victim_low = {1'b0, meta_base[15:0]} + {1'b0, read_tag, victim_index};
+  assign miss_low = {1'b0, meta_base[15:0]} + {1'b0, op_tile[19:4]};
+  assign victim_line = {victim_low[16] ? meta_base_high_next : meta_base[28:16], victim_low[15:0]};
+  assign miss_line = {miss_low[16] ? meta_base_high_next : meta_base[28:16], miss_low[15:0]};
 
   clock_gate u_line_gate (
     .clk(clk),
@@ -523,10 +532,12 @@ module meta_cache
     if (!rst_sync_n) begin
       data_base <= '0;
       meta_base <= '0;
+      meta_base_high_next <= 13'd1;
       clear_value <= '0;
     end else if (head_type == CONFIG_SURFACE_BASE) begin
       data_base <= head_data[25:0];
       meta_base <= head_data[54:26];
+      meta_base_high_next <= head_data[54:42] + 13'd1;
     end else begin
       clear_value <= head_data[DEPTH_BITS-1:0];
     end

@@ -160,18 +160,18 @@ module sector_writer
   // RAW READS
   // A read may be issued while the ring holds up to four pieces, which assumes
   // that a beat leaves before the data arrives. If none has left, the data is
-  // dropped and the beat is read again. After a stall on mx_write only reads
-  // that are sure to fit are issued, to keep a long stall off the macros.
+  // dropped and the beat is read again. While the output buffer is full only
+  // reads that are sure to fit are issued, to keep a long stall off the macros.
   logic [2:0] occupancy;
   logic [2:0] occupancy_after_emit;
   logic [2:0] read_index;
   logic       read_pending;
   logic       read_capture;
-  logic       write_stalled;
   logic       emit;
+  logic       skid_valid;                // output buffer full
 
   assign raw_read_valid = job_active & (job_kind == KIND_RAW) & (read_index != 3'd4) & ~read_pending
-                        & ((occupancy <= 3'd2) | ((occupancy <= 3'd4) & check_ok & ~write_stalled));
+                        & ((occupancy <= 3'd2) | ((occupancy <= 3'd4) & check_ok & ~skid_valid));
   assign raw_read_address = {job_slot, read_index[1:0]};
   assign occupancy_after_emit = emit ? (occupancy - 3'd2) : occupancy;
   assign read_capture = read_pending & (occupancy_after_emit <= 3'd2);
@@ -180,11 +180,9 @@ module sector_writer
     if (!rst_sync_n) begin
       read_index <= '0;
       read_pending <= 1'b0;
-      write_stalled <= 1'b0;
       writer_slot_free_valid <= 1'b0;
     end else begin
       read_pending <= raw_read_valid & raw_read_grant;
-      write_stalled <= mx_write_valid & ~mx_write_ready;
       writer_slot_free_valid <= read_capture & (read_index == 3'd3);
       if (accept) begin
         read_index <= '0;
@@ -200,8 +198,8 @@ module sector_writer
 
   // GEARBOX RING
   // Pieces are kept in tile bit order and every sector beat takes the two
-  // oldest. The ring pointers are registers, and mx_write_ready reaches only
-  // the piece clock gates, never the data muxes. The ring is empty at accept,
+  // oldest. The ring pointers are registers, and mx_write_ready does not
+  // reach the ring, which sees only the output buffer state. The ring is empty at accept,
   // where both pointers restart and a compressed sector fills pieces 0 to 3.
   logic [127:0] piece_data [PIECES];
   logic [2:0]   fill_slot;
@@ -271,70 +269,143 @@ module sector_writer
   end
 
   // SECTOR BEATS
-  logic                 output_free;
+  logic                 emit_count_last;
   logic [2:0]           emit_count;
   logic                 emit_final;
   logic                 post_valid;
-  logic                 write_clk;
-  logic                 output_clk;
-  logic                 output_final;
-  logic [ADDR_BITS-1:0] write_address;
-  logic [ADDR_BITS-1:0] tile_address;
+  logic                 address_clk;
+  logic                 address_low_step;
+  logic                 address_high_step;
+  logic [ADDR_BITS-7:0] write_unit;          // sector address in 64-byte units
 
-  assign output_free = ~mx_write_valid | mx_write_ready;
   assign emit_final = (job_kind == KIND_RAW) ? (emit_count == 3'd5) : (emit_count == 3'd1);
-  assign emit = job_writes & check_ok & (occupancy >= 3'd2) & output_free & (~emit_final | ~post_valid);
-
-  assign tile_address = data_base + ADDR_BITS'({result_tile, 7'b0}) + ADDR_BITS'({result_tile, 6'b0});
+  assign emit = job_writes & check_ok & ~address_low_step & ~address_high_step & (occupancy >= 3'd2)
+              & ~skid_valid & (~emit_final | ~post_valid);
+  assign emit_count_last = emit_count[0];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       emit_count <= '0;
-      mx_write_valid <= 1'b0;
+      address_low_step <= 1'b0;
+      address_high_step <= 1'b0;
     end else begin
       if (accept) begin
         emit_count <= '0;
       end else if (emit) begin
         emit_count <= emit_count + 3'd1;
       end
-      if (output_free) begin
-        mx_write_valid <= emit;
+      address_low_step <= accept;
+      address_high_step <= address_low_step;
+    end
+  end
+
+  // The tile address base + 3*tile (in sectors) is added in two 13-bit halves
+  // over the two cycles after accept, so no full-width carry chain sits in one
+  // cycle. The first beat waits for both halves.
+  logic [14:0] unit_low;
+  logic [12:0] unit_high;
+  logic [1:0]  unit_carry;
+
+  assign unit_low = 15'(data_base[18:6]) + 15'(job_tile[12:0]) + 15'({job_tile[11:0], 1'b0});
+  assign unit_high = data_base[31:19] + 13'(job_tile[19:13]) + 13'(job_tile[19:12]) + 13'(unit_carry);
+
+  clock_gate u_write_address_gate (
+    .clk(clk),
+    .enable(address_low_step | address_high_step | (emit & emit_count_last)),
+    .scan_en(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (address_low_step) begin
+      write_unit[12:0] <= unit_low[12:0];
+      unit_carry <= unit_low[14:13];
+    end else if (address_high_step) begin
+      write_unit[25:13] <= unit_high;
+    end else begin
+      write_unit <= write_unit + 1'b1;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // The gearbox pushes only while the skid entry is empty, so mx_write_ready
+  // steers just the two load enables and never the gearbox control.
+  logic [ADDR_BITS-1:0]        skid_addr;
+  logic                        skid_last;
+  logic                        skid_final;
+  logic [SECTOR_BEAT_BITS-1:0] skid_data;
+  logic                        output_final;
+  logic                        output_pop;
+  logic                        output_load;
+  logic                        skid_load;
+  logic                        output_clk;
+  logic                        skid_clk;
+  logic [ADDR_BITS-1:0]        emit_addr;
+  logic [SECTOR_BEAT_BITS-1:0] emit_data;
+
+  assign emit_addr = {write_unit, 6'd0};
+  assign emit_data = {piece_data[drain_next_slot], piece_data[drain_slot]};
+  assign output_pop = mx_write_valid & mx_write_ready;
+  assign output_load = (skid_valid | emit) & (~mx_write_valid | mx_write_ready);
+  assign skid_load = emit & mx_write_valid & ~mx_write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mx_write_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_load) begin
+        mx_write_valid <= 1'b1;
+      end else if (output_pop) begin
+        mx_write_valid <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (output_pop) begin
+        skid_valid <= 1'b0;
       end
     end
   end
 
-  clock_gate u_write_address_gate (
+  clock_gate u_skid_gate (
     .clk(clk),
-    .enable(accept | (emit & emit_count[0])),
+    .enable(skid_load),
     .scan_en(scan_en),
-    .gated_clk(write_clk)
+    .gated_clk(skid_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    if (accept) begin
-      write_address <= tile_address;
-    end else begin
-      write_address <= write_address + 32'd64;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_addr <= emit_addr;
+    skid_last <= emit_count_last;
+    skid_final <= emit_final;
+    skid_data <= emit_data;
   end
 
   clock_gate u_output_gate (
     .clk(clk),
-    .enable(emit),
+    .enable(output_load),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    mx_write_addr <= write_address;
-    mx_write_last <= emit_count[0];
-    mx_write_data <= {piece_data[drain_next_slot], piece_data[drain_slot]};
-    output_final <= emit_final;
+    if (skid_valid) begin
+      mx_write_addr <= skid_addr;
+      mx_write_last <= skid_last;
+      output_final <= skid_final;
+      mx_write_data <= skid_data;
+    end else begin
+      mx_write_addr <= emit_addr;
+      mx_write_last <= emit_count_last;
+      output_final <= emit_final;
+      mx_write_data <= emit_data;
+    end
   end
 
   // UPDATE POSTING
   // The update of a written tile waits in the post register until its last
-  // beat is taken on mx_write.
+  // beat is taken on mx_write. The take is registered first (post_armed),
+  // which keeps mx_write_ready off the update registers.
   logic                         final_taken;
   logic                         post_armed;
   logic [TILE_BITS-1:0]         post_tile;
@@ -350,7 +421,7 @@ module sector_writer
 
   assign final_taken = mx_write_valid & mx_write_ready & output_final;
   assign update_free = ~update_valid | update_ready;
-  assign post_fire = post_valid & (post_armed | final_taken) & update_free;
+  assign post_fire = post_valid & post_armed & update_free;
 
   // A token stays until every fill accepted before its packet has entered
   // the fill in-flight table. Counts are compared as distances from
@@ -421,6 +492,6 @@ module sector_writer
   end
 
   // IDLE
-  assign idle = ~job_active & ~mx_write_valid & ~post_valid & ~update_valid & ~writer_slot_free_valid;
+  assign idle = ~job_active & ~mx_write_valid & ~skid_valid & ~post_valid & ~update_valid & ~writer_slot_free_valid;
 
 endmodule
