@@ -495,24 +495,46 @@ module evict_intake
   // READY
   // The ready flop covers the beat that may be accepted at this edge as well
   // as the next one. One of them can complete a tile and the other can then
-  // be a beat 0 that needs a fresh slot.
-  logic expect_last_next;
-  logic slot_ok;
-  logic table_ok;
-  logic token_ok;
-  logic fifo_ok;
+  // be a beat 0 that needs a fresh slot. The checks are formed from registers
+  // for each outcome of this edge (no transfer, a tile beat, a packet), and the
+  // port only selects among them. The three terms are kept as nets, because
+  // the gate mapper otherwise folds the late port select back into them.
+  logic                         expect_last_next;
+  logic                         slot_free;
+  logic                         common_ok;
+  logic [CONFIG_COUNT_BITS-1:0] token_distance;
+  (* keep *) logic              ready_if_none;
+  (* keep *) logic              ready_if_beat;
+  (* keep *) logic              ready_if_packet;
+  logic                         ready_next;
 
   assign expect_last_next = tile_open_next & (expect_beat_next == 2'd3);
-  assign slot_ok = (free_count_next != 7'd0) | (slot_held_next & ~(accept & expect_last_next));
-  assign table_ok = table_count_next < 7'(TABLE_DEPTH);
-  assign token_ok = (config_count_next - applied_count) != 4'd15;
-  assign fifo_ok = (token_count_next + 3'(accept_packet)) < 3'(TOKEN_DEPTH);
+  assign slot_free = free_count_next != 7'd0;
+  assign token_distance = config_count - applied_count;
+  assign common_ok = sweep_done & (table_count_next < 7'(TABLE_DEPTH));
+
+  assign ready_if_none = common_ok & (slot_free | slot_held_next) & (token_distance != 4'd15)
+                       & (token_count_next < 3'(TOKEN_DEPTH));
+  assign ready_if_beat = common_ok & (slot_free | (slot_held_next & ~expect_last_next)) & (token_distance != 4'd15)
+                       & (token_count_next < 3'(TOKEN_DEPTH));
+  assign ready_if_packet = common_ok & (slot_free | (slot_held_next & ~expect_last_next)) & (token_distance != 4'd14)
+                         & (token_count_next < 3'(TOKEN_DEPTH - 1));
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_if_none;
+    end else if (dc_evict_config) begin
+      ready_next = ready_if_packet;
+    end else begin
+      ready_next = ready_if_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       dc_evict_ready <= 1'b0;
     end else begin
-      dc_evict_ready <= sweep_done & slot_ok & table_ok & token_ok & fifo_ok;
+      dc_evict_ready <= ready_next;
     end
   end
 

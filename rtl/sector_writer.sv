@@ -52,7 +52,7 @@ module sector_writer
   output logic                         idle
 );
 
-  localparam int PIECES = 5;             // 128-bit pieces in the gearbox ring
+  localparam int PIECES = 6;             // 128-bit pieces in the gearbox ring
 
   typedef enum logic [1:0] {
     KIND_TOKEN,
@@ -158,38 +158,65 @@ module sector_writer
   end
 
   // RAW READS
-  // A read may be issued while the ring holds up to four pieces, which assumes
-  // that a beat leaves before the data arrives. If none has left, the data is
-  // dropped and the beat is read again. While the output buffer is full only
-  // reads that are sure to fit are issued, to keep a long stall off the macros.
+  // Reads go back to back on the hope that a sector beat leaves in every
+  // cycle. Data that finds no room in the ring is dropped, and the request
+  // index steps back to that beat, which also discards the read behind it.
+  // While the output buffer is full only reads that are sure to fit are
+  // issued, to keep a long stall off the macros.
   logic [2:0] occupancy;
   logic [2:0] occupancy_after_emit;
-  logic [2:0] read_index;
+  logic [2:0] request_index;             // next beat to read
+  logic [2:0] read_index;                // next beat to capture
   logic       read_pending;
+  logic [1:0] pending_beat;
+  logic       read_granted;
+  logic       read_sure;
+  logic       read_hopeful;
+  logic       read_current;
+  logic       read_room;
   logic       read_capture;
+  logic       read_drop;
   logic       emit;
   logic       skid_valid;                // output buffer full
 
-  assign raw_read_valid = job_active & (job_kind == KIND_RAW) & (read_index != 3'd4) & ~read_pending
-                        & ((occupancy <= 3'd2) | ((occupancy <= 3'd4) & check_ok & ~skid_valid));
-  assign raw_read_address = {job_slot, read_index[1:0]};
+  assign read_sure = read_pending ? (occupancy == 3'd0) : (occupancy <= 3'(PIECES - 3));
+  assign read_hopeful = check_ok & ~skid_valid & (~read_pending | (occupancy <= 3'(PIECES - 2)));
+  assign raw_read_valid = job_active & (job_kind == KIND_RAW) & (request_index != 3'd4) & (read_sure | read_hopeful);
+  assign raw_read_address = {job_slot, request_index[1:0]};
+  assign read_granted = raw_read_valid & raw_read_grant;
+
   assign occupancy_after_emit = emit ? (occupancy - 3'd2) : occupancy;
-  assign read_capture = read_pending & (occupancy_after_emit <= 3'd2);
+  assign read_current = read_pending & (read_index == {1'b0, pending_beat});
+  assign read_room = occupancy_after_emit <= 3'(PIECES - 3);
+  assign read_capture = read_current & read_room;
+  assign read_drop = read_current & ~read_room;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      request_index <= '0;
       read_index <= '0;
       read_pending <= 1'b0;
       writer_slot_free_valid <= 1'b0;
     end else begin
-      read_pending <= raw_read_valid & raw_read_grant;
+      read_pending <= read_granted;
       writer_slot_free_valid <= read_capture & (read_index == 3'd3);
+      if (accept) begin
+        request_index <= '0;
+      end else if (read_drop) begin
+        request_index <= read_index;
+      end else if (read_granted) begin
+        request_index <= request_index + 3'd1;
+      end
       if (accept) begin
         read_index <= '0;
       end else if (read_capture) begin
         read_index <= read_index + 3'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_beat <= request_index[1:0];
   end
 
   always_ff @(posedge job_clk) begin
