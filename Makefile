@@ -12,7 +12,8 @@ LOGS := $(BUILD)/logs
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
-THREADS := 8
+THREADS ?= 8
+export THREADS
 
 # SOURCES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -29,8 +30,8 @@ SDC := constraints/dtc_ports.sdc constraints/dtc_func.sdc constraints/dtc_shift.
 define openroad_stage
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 endef
 
 .PHONY: all flow-ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
@@ -47,8 +48,8 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/abc_delay.script
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null; \
-	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null; status=$$?; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 	@grep -E '^ +[0-9]+ +[-0-9.E+]+ +cells$$|Chip area' $(BUILD)/synth_stat.txt
 
 # FLOORPLAN, MACROS, PINS, GRID
@@ -86,7 +87,7 @@ $(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_scan_stitch.odb flow/detail_place.tc
 	$(call openroad_stage,detail_place)
 
 # CHECKS
-check-floorplan: $(BUILD)/3_4_detail_place.odb scripts/check_floorplan.tcl flow/crossings.tcl
+check-floorplan: $(BUILD)/3_4_detail_place.odb scripts/check_floorplan.tcl flow/crossings.tcl $(COMMON)
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(BUILD_DIR)/3_4_detail_place.odb $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -113,6 +114,7 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+include scripts/checks.mk
 
 # MODELS AND TESTS
 # The Murphi models take about three minutes on four threads, so they stay

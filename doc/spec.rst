@@ -317,8 +317,8 @@ Throughput and latency
 ===================================  ==========  ============================
 figure                               target      what sets it
 ===================================  ==========  ============================
-eviction, 64 lanes                   16 cycles   load and three passes, 15
-eviction, 32 lanes                   24 cycles   load and three split passes
+eviction, 64 and 32 lanes            16 cycles   load and three passes, with the
+                                                 next load overlapping the last
 fill, compressed                     4 cycles    four output beats
 fill, raw                            6 cycles    six return beats
 fill latency                         8 cycles    last return beat accepted to

@@ -614,13 +614,19 @@ module fill_decoder
     .gated_clk(output_clk)
   );
 
+  logic [1:0] fill_beat;
+
   always_ff @(posedge output_clk) begin
     if (skid_count != '0) begin
-      {dc_fill_beat, dc_fill_data} <= skid[skid_read_pointer];
+      {fill_beat, dc_fill_data} <= skid[skid_read_pointer];
     end else begin
-      {dc_fill_beat, dc_fill_data} <= {landing_beat, landing_data};
+      {fill_beat, dc_fill_data} <= {landing_beat, landing_data};
     end
   end
+
+  // The beat index has no reset, so it is held at zero with the valid bit to
+  // keep the port known from the first cycle after reset.
+  assign dc_fill_beat = fill_beat & {2{dc_fill_valid}};
 
   // IDLE
   assign idle = ~next_valid & ~fetch_valid & ~emit_valid & ~raw_landing & ~plane_landing & ~plane_ready & ~dc_fill_valid & (skid_count == '0);

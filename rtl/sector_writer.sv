@@ -415,19 +415,25 @@ module sector_writer
     .gated_clk(output_clk)
   );
 
+  logic write_last;
+
   always_ff @(posedge output_clk) begin
     if (skid_valid) begin
       mx_write_addr <= skid_addr;
-      mx_write_last <= skid_last;
+      write_last <= skid_last;
       output_final <= skid_final;
       mx_write_data <= skid_data;
     end else begin
       mx_write_addr <= emit_addr;
-      mx_write_last <= emit_count_last;
+      write_last <= emit_count_last;
       output_final <= emit_final;
       mx_write_data <= emit_data;
     end
   end
+
+  // The last flag has no reset, so it is held low with the valid bit to keep
+  // the port known from the first cycle after reset.
+  assign mx_write_last = write_last & mx_write_valid;
 
   // UPDATE POSTING
   // The update of a written tile waits in the post register until its last
