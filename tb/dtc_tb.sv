@@ -1206,7 +1206,7 @@ module dtc_tb;
     real    long_rate [2];
     int     most_in_flight;
 
-    evict_target = (dtc_pkg::LANES >= 64) ? 16 : 24;
+    evict_target = 16;
     set_crossbar_fast(24);
     set_depth_cache(100, 100, 100);
     send_base(DATA_A, META_A);
@@ -1527,6 +1527,19 @@ module dtc_tb;
     end
     flush_and_check("stamp rounds codes");
 
+    // Fills stamped 9 to 14 packets ahead of the applied count, then once with the stamps wrapped
+    for (int round = 0; round < 4; round++) begin
+      pad_config(0);
+      held_token_round((round == 0) ? 9 : 8 + 2 * round, 32'h880 + round);
+    end
+    pad_config(8);
+    held_token_round(12, 32'h884);
+    flush_and_check("held token codes");
+
+    // fills a few cycles after the last beat, with stamps below 8 and from 8 up
+    last_beat_fills(3);
+    last_beat_fills(11);
+
     // MURPHI COUNTEREXAMPLES
     // fill, repeated base, eviction of the tile: the fill completes with the old tile
     crossbar.meta_latency = 200;
@@ -1574,6 +1587,104 @@ module dtc_tb;
     set_crossbar_fast(10);
     send_base(DATA_A, META_A);
     flush_and_check("counterexample codes");
+  endtask
+
+  // The first base packet cannot finish its flush while mx_meta_write is held, so every packet
+  // behind it stays outstanding and the fill of the tile is stamped that many counts ahead.
+  task automatic held_token_round(int outstanding, int tile);
+    int accepted_before;
+    int lines_before;
+    int start_count;
+
+    send_tile(tile, make_tile(0));
+    send_tile(tile + 32'h10, make_tile(1));
+    wait_quiet(5000, "held tokens setup");
+    start_count = config_count();
+
+    // tokens behind a held flush
+    crossbar.read_latency_min = 200;
+    crossbar.read_latency_max = 200;
+    crossbar.meta_write_ready_percent = 0;
+    accepted_before = packets_accepted;
+    lines_before = crossbar.line_writes_accepted;
+    send_base(requested_data_base, requested_meta_base);
+    for (int packet = 1; packet < outstanding; packet++) begin
+      if (packet % 3 == 0) begin
+        send_enable(1'b1);
+      end else begin
+        send_packet(3, random_next(random_state), random_next(random_state));
+      end
+    end
+    wait_evictions(1000, "held tokens");
+    if (packets_accepted - accepted_before != outstanding) begin
+      fail($sformatf("held tokens: %0d of %0d packets taken behind the held flush", packets_accepted - accepted_before,
+                     outstanding));
+    end
+
+    // fill, repeated base, new raw tile
+    request_fill(tile);
+    wait_requests(1000, "held tokens fill");
+    send_base(requested_data_base, requested_meta_base);
+    send_tile(tile, make_tile(0));
+    for (int waited = 0; !mx_meta_write_valid || packets_accepted - accepted_before <= outstanding; waited++) begin
+      @(negedge clk);
+      if (waited > 2000) begin
+        fail($sformatf("held tokens: after 2000 cycles the line write-back is %0s and %0d of %0d packets are taken",
+                       mx_meta_write_valid ? "offered" : "not offered", packets_accepted - accepted_before,
+                       outstanding + 1));
+        break;
+      end
+    end
+    wait_cycles(100);
+    $display("held tokens: fill of tile %05h stamped %0d with %0d tokens outstanding from count %0d", tile,
+             (start_count + outstanding) % 16, outstanding, start_count);
+    if (crossbar.line_writes_accepted != lines_before) begin
+      fail("held tokens: a line write-back was taken while mx_meta_write_ready was low");
+    end
+
+    // Intake may hold tile beats back once 15 tokens are outstanding, so only below that must
+    // the eviction be in before the release.
+    if (outstanding < 14 && (evict_queue.size() != 0 || evict_driving)) begin
+      fail($sformatf("held tokens: %0d eviction beats not taken with %0d tokens outstanding",
+                     evict_queue.size() + evict_driving, outstanding + 1));
+    end
+
+    // release
+    crossbar.meta_write_ready_percent = 100;
+    wait_quiet(10000, "held tokens release");
+    request_fill(tile);
+    wait_quiet(5000, "held tokens refill");
+    set_crossbar_fast(10);
+  endtask
+
+  // The tile's sector writes are held, so it is still in the eviction table when the fill looks
+  // for it, whichever cycle its entry lands in.
+  task automatic last_beat_fills(int count);
+    tile_t new_tile;
+    int    tile;
+
+    pad_config(count);
+    for (int offset = 0; offset < 8; offset++) begin
+      send_tile(32'h8A0 + offset, make_tile(offset % 2));
+    end
+    wait_quiet(5000, "last beat fills setup");
+
+    for (int offset = 0; offset < 8; offset++) begin
+      tile = 32'h8A0 + offset;
+      new_tile = make_tile((offset + 1) % 2);
+      crossbar.write_budget = 0;
+      for (int beat = 0; beat < 3; beat++) begin
+        evict_queue.push_back('{1'b0, 2'(beat), 20'(tile), new_tile[384*beat +: 384]});
+      end
+      wait_evictions(1000, "fill after the last beat");
+      evict_queue.push_back('{1'b0, 2'd3, 20'(tile), new_tile[1535:1152]});
+      wait_cycles(offset);
+      request_fill(tile);
+      wait_requests(1000, "fill after the last beat");
+      wait_cycles(100);
+      crossbar.write_budget = -1;
+      wait_quiet(5000, "fill after the last beat");
+    end
   endtask
 
   task automatic ordering_round(int round);
@@ -1777,6 +1888,25 @@ module dtc_tb;
     request_fill(32'h350);
     wait_quiet(10000, "recorded clear after a reset");
     send_clear(24'h000000);
+
+    // tiles queued in intake with packets between them, at counts 8 to 15
+    pad_config(8);
+    for (int group = 0; group < 8; group++) begin
+      for (int tile = 0; tile < 3; tile++) begin
+        send_tile(32'h8C0 + 3 * group + tile, make_tile(tile));
+      end
+      case (group % 4)
+        0: send_enable(1'b0);
+        1: send_base(DATA_B, META_B);
+        2: send_enable(1'b1);
+        default: send_base(DATA_A, META_A);
+      endcase
+    end
+    wait_quiet(10000, "packets between queued tiles");
+    for (int tile = 0; tile < 24; tile++) begin
+      request_fill(32'h8C0 + tile);
+    end
+    flush_and_check("packets between queued tiles");
 
     // bases that wrap modulo 2^32
     send_base(DATA_C, META_C);
