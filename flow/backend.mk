@@ -12,8 +12,8 @@ export SS_LIBS := $(call asap7_libs,SS,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_
 export TT_LIBS := $(call asap7_libs,TT,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(MACRO_LIBS)
 export FF_LIBS := $(call asap7_libs,FF,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
 
-# The scripts set their own thread count from THREADS, over the one that
-# common.tcl sets. Use THREADS=4 while the machine is shared.
+# common.tcl takes its thread count from THREADS. Use THREADS=4 while the
+# machine is shared.
 THREADS ?= 8
 export THREADS
 

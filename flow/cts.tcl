@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 read_db $build/3_4_detail_place.odb
 foreach library $::env(SS_LIBS) {
@@ -47,6 +46,88 @@ clock_tree_synthesis \
 # pins past 60 ps at TT. Those wires are buffered again.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
+
+# CLOCK GROUPS
+# The tree builder balances the clock gates' subtrees coarsely. The flops
+# behind one gate arrive within a few ps of each other, but the groups'
+# means spread over 140 ps. A group is the flops behind one gate, or for
+# ungated flops, the flops on one leaf buffer. Every group that arrives early
+# gets a chain of BUFx4 at the clock input of its gate or leaf buffer, one
+# for each 20 ps that it lies below the target, which is the 90th percentile
+# of the group means.
+proc clock_net_feeds_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_group_root {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set leaf ""
+  for {set level 0} {$level < 30} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $leaf
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [list $driver CLK]
+    }
+    if {$level == 0 && ![clock_net_feeds_gate $net]} {
+      set leaf [list $driver A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $leaf
+}
+
+estimate_parasitics -placement
+set groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $macro_masters} continue
+  set group [clock_group_root $pin]
+  if {$group ne ""} {
+    dict lappend groups $group [get_property $pin arrival_max_rise]
+  }
+}
+set means {}
+dict for {group times} $groups {
+  lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set sorted [lsort -real $means]
+set group_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+puts [format "CTS %d clock groups, means %.1f to %.1f ps, target %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $group_target]
+
+set delay_step 20.0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+foreach group [dict keys $groups] mean $means {
+  lassign $group gate input
+  set count [expr {int(($group_target - $mean) / $delay_step + 0.5)}]
+  set clock_pin [$gate findITerm $input]
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set feed [$clock_pin getNet]
+    set buffer [odb::dbInst_create [block] $delay_master clkbuf_gate_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] clknet_gate_$added]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    incr added
+  }
+}
+puts "CTS $added delay buffers at the groups' clock inputs"
 
 # UNGATED TREE
 # The nets that the tree grew from clk through buffers alone, without a

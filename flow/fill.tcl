@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 set routed [expr {[info exists ::env(FILL_INPUT)] ? $::env(FILL_INPUT) : "5_2_detail_route"}]
 read_db $build/$routed.odb

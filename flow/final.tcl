@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 read_db $build/5_3_fill.odb
 
@@ -15,7 +14,11 @@ write_def $build/6_final.def
 # one extraction serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $build/6_final.spef
 write_spef $build/6_final.spef
+if {![file exists $build/6_final.spef] || [file size $build/6_final.spef] == 0} {
+  stop "extraction wrote no SPEF"
+}
 
 # GDS
 # The platform's .lyt names its technology LEF from the flow folder, so the

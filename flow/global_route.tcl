@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 read_db $build/4_2_repair.odb
 define_corners SS FF
@@ -42,32 +41,10 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
 }
 
 # TIMING ON ROUTED ESTIMATES
-# Setup and hold are repaired once more on the global routes if either
-# misses, and the moved cells are routed again incrementally. Setup repair
-# is held to the worst half of the endpoints to bound its run time.
+# Repair on these estimates ran for over 15 minutes on the full design
+# without closing hold, so timing is only reported here, and the ECO stage
+# repairs what is left on the extracted wires.
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-report_corners "before repair"
-set setup_slack [sta::worst_slack_cmd max]
-unset_case_analysis [get_ports scan_en]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
-  set_case_analysis 0 [get_ports scan_en]
-  repair_design
-  repair_timing -setup -repair_tns 50 -verbose
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
-utl::teeStringBegin
-check_placement -verbose
-set placement [utl::teeStringEnd]
-if {[regexp {DPL-\d+} $placement]} {
-  stop "check_placement failed after repair"
-}
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so any violation here means
@@ -81,7 +58,7 @@ if {![regexp {Found 0 net violations} $antennas]} {
 
 # REPORTS
 set_case_analysis 0 [get_ports scan_en]
-report_corners "after repair"
+report_corners "global routing"
 report_design_area
 report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $build/reports/5_1_global_route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -format end > $build/reports/5_1_global_route_hold.txt

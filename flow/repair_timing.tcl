@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 read_db $build/4_1_cts.odb
 if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {

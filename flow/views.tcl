@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-set_thread_count $::env(THREADS)
 
 set view $::env(VIEW)
 set views $build/views

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
-set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
 read_db $::env(CHECK_DB)
