@@ -1,5 +1,10 @@
 # SESSION
-set_thread_count 8
+# At most 8 threads, fewer when make is given THREADS.
+set threads 8
+if {[info exists ::env(THREADS)] && [string is integer -strict $::env(THREADS)]} {
+  set threads [expr {min(8, max(1, $::env(THREADS)))}]
+}
+set_thread_count $threads
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)

@@ -216,17 +216,41 @@ foreach in_name $in_names out_name $out_names slot $slots {
 puts [format "PINS pass-through %d pins on south and north from %.2f to %.2f um on M5, M7" [llength $in_names] {*}$through]
 
 # SOUTH: CLOCK, RESET AND SCAN
-# The clock enters at the middle of the south edge. The reset and the scan
-# ports use the rest of the free south edge, each chain's input beside its
-# output.
+# The clock enters at the middle of the south edge, with the reset and
+# scan_en beside it, since the reset reaches outputs on both the west and the
+# east edge. Each chain's input stands beside its output. The western chains'
+# pins go just west of the pass-through pins and the eastern chains' pins just
+# east of them, so that every chain ends near its scan_out pin.
 put_pin clk south M5 [lindex [pin_slots 1 [expr {$middle - 0.1}] [expr {$middle + 0.1}] {M5} x] 0 1]
 set south_rest [subtract_interval [free_spans south] [expr {[lindex $through 0] - $clearance}] [expr {[lindex $through 1] + $clearance}]]
 set south_rest [subtract_interval $south_rest [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}]]
-set scan_names {rst_n scan_en}
+set scan_west {}
+set scan_east {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {$chain < 8} {
+    lappend scan_west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend scan_east "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
-place_along $scan_names south {M5 M7} {*}[widest $south_rest]
+lappend scan_west scan_en rst_n
+set west_span {}
+set east_span {}
+foreach span $south_rest {
+  lassign $span low high
+  if {$high - $low < 10.0} continue
+  if {$high <= [lindex $through 0]} {
+    set west_span $span
+  } elseif {$low >= [lindex $through 1] && $east_span eq ""} {
+    set east_span $span
+  }
+}
+if {$west_span ne "" && $east_span ne ""} {
+  place_along $scan_west south {M5 M7} {*}$west_span
+  place_along $scan_east south {M5 M7} {*}$east_span
+} else {
+  place_along [concat $scan_west $scan_east] south {M5 M7} {*}[widest $south_rest]
+}
 
 # COMPLETENESS
 set unplaced {}

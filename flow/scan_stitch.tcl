@@ -5,9 +5,9 @@ load_stage 3_2_global_place
 # CHAINS BY PLACEMENT
 # The scan flops are cut into 16 strips of equal count from west to east.
 # Each chain starts at its scan_in pin on the south edge, climbs north
-# through the west half of its strip and comes back south through the east
-# half to its scan_out pin. Each link runs from QN to SI, so a shift inverts
-# the data at every stage.
+# through the half of its strip away from its pins and comes back south
+# through the half nearer them to its scan_out pin. Each link runs from QN to
+# SI, so a shift inverts the data at every stage.
 set chains 16
 set flops {}
 foreach inst [[block] getInsts] {
@@ -29,8 +29,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops $start [expr {$end - 1}]]
   set start $end
   set half [expr {[llength $strip] / 2}]
-  set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  set west [lrange $strip 0 [expr {$half - 1}]]
+  set east [lrange $strip $half end]
+  set pin_box [[[block] findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set middle_x [lindex $strip $half 1]
+  if {$pin_x >= $middle_x} {
+    set up [lsort -integer -index 2 $west]
+    set down [lsort -integer -decreasing -index 2 $east]
+  } else {
+    set up [lsort -integer -index 2 $east]
+    set down [lsort -integer -decreasing -index 2 $west]
+  }
   set order {}
   foreach item [concat $up $down] {
     lappend order [lindex $item 0]
