@@ -234,20 +234,22 @@ Reset
 -----
 
 ``rst_n`` clears the two-stage synchronizer asynchronously. The synchronizer
-output resets the control state synchronously (valid bits, state machines,
-counters, the staging slot free list, both in-flight tables, the configuration
-registers) and forces every ready and valid output on the west and east edges
-low. Datapath registers and SRAM contents are not reset.
+output forces every ready and valid output on the west and east edges, and
+``dc_idle``, low at once. A registered copy of it, one edge later, resets the
+control state synchronously (valid bits, state machines, counters, the
+staging slot free list, both in-flight tables, the configuration registers).
+The copy carries the large reset fanout, so the path from ``rst_n`` to the
+outputs stays short. Datapath registers and SRAM contents are not reset.
 
-After deassertion the synchronizer takes two edges, and the tag RAM is then
-cleared by a 256-cycle sweep. Every ready stays low and ``dc_idle`` stays low
+After deassertion the synchronizer and its copy take three edges, and the
+tag RAM is then cleared by a 256-cycle sweep. Every ready stays low and ``dc_idle`` stays low
 until the sweep ends. A reset in mid-traffic drops staged tiles, queued fills
 and dirty metadata lines.
 
 The minimum ``rst_n`` low time is 4 cycles of a running ``clk``. It covers the
-edge at which the synchronizer output, already low, resets the control state,
-the two pass-through stages, and the neighbours' port logic, which the same
-reset clears.
+two edges at which the registered copy falls and then resets the control
+state, the two pass-through stages, and the neighbours' port logic, which the
+same reset clears.
 
 The pass-through has no reset and is not gated by it. Its valid bits hold
 known values two cycles after ``pt_in_valid`` is known.

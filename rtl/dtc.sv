@@ -74,13 +74,21 @@ module dtc (
   assign scan_out = '0;
 
   // RESET
+  logic rst_port_n;
   logic rst_sync_n;
 
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst_sync_n(rst_sync_n)
+    .rst_sync_n(rst_port_n)
   );
+
+  // The synchronizer output only gates the ports, so its path from rst_n to
+  // the outputs stays short. The control state is reset from this registered
+  // copy, one edge later, which the minimum reset length covers.
+  always_ff @(posedge clk) begin
+    rst_sync_n <= rst_port_n;
+  end
 
   // UNIT HANDSHAKE READIES AND VALIDS BEFORE THE RESET GATE
   logic evict_ready;
@@ -95,15 +103,15 @@ module dtc (
 
   // The synchronizer output forces every handshake output low, so no port
   // offers or accepts a transfer while the logic behind it is in reset.
-  assign dc_evict_ready = evict_ready & rst_sync_n;
-  assign dc_fill_req_ready = fill_req_ready & rst_sync_n;
-  assign dc_fill_valid = fill_valid & rst_sync_n;
-  assign mx_write_valid = write_valid & rst_sync_n;
-  assign mx_read_valid = read_valid & rst_sync_n;
-  assign mx_return_ready = return_ready & rst_sync_n;
-  assign mx_meta_read_valid = meta_read_valid & rst_sync_n;
-  assign mx_meta_return_ready = meta_return_ready & rst_sync_n;
-  assign mx_meta_write_valid = meta_write_valid & rst_sync_n;
+  assign dc_evict_ready = evict_ready & rst_port_n;
+  assign dc_fill_req_ready = fill_req_ready & rst_port_n;
+  assign dc_fill_valid = fill_valid & rst_port_n;
+  assign mx_write_valid = write_valid & rst_port_n;
+  assign mx_read_valid = read_valid & rst_port_n;
+  assign mx_return_ready = return_ready & rst_port_n;
+  assign mx_meta_read_valid = meta_read_valid & rst_port_n;
+  assign mx_meta_return_ready = meta_return_ready & rst_port_n;
+  assign mx_meta_write_valid = meta_write_valid & rst_port_n;
 
   // SHARED STATE
   logic                         sweep_done;
@@ -489,6 +497,6 @@ module dtc (
   end
 
   // Forced low with the handshakes, so it falls as soon as rst_n does.
-  assign dc_idle = idle_q & rst_sync_n;
+  assign dc_idle = idle_q & rst_port_n;
 
 endmodule
