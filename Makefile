@@ -127,7 +127,7 @@ test-model:
 	python3 model/test_model.py
 
 test-function:
-	signoff run signoff/dtc.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/dtc.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # The README's test command, which CI runs.
 test: test-model test-function flow-ci

@@ -1,0 +1,104 @@
+# Maybole-DTC
+
+Maybole-DTC is the lossless depth tile codec of one depth-cache slice. It
+compresses the 8x8 tiles of 24-bit depth that the depth cache evicts, with up
+to three exact planes a tile, writes them to memory as one 64-byte sector
+(or three raw sectors) with a 4-bit code per tile in a metadata cache, and
+expands them again on a fill. It also carries the render back end's 544-bit
+color write bus from the south edge to the north edge through two stages.
+The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
+
+![layout](doc/layout.png)
+
+## Targets and results
+
+The figures below come from commit 9ba48d0 unless a row says otherwise:
+the bench and mutant figures from `signoff run --only
+lock,design,bench,coverage,mutants`, and the layout figures from the flow
+that CI runs (run 03 in `runs/`). `dtc` is the only level and it is flat, so
+flat timing is the sign-off's own timing. The design is **not signed off**:
+no whole sign-off run has been made on a routed layout yet.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| clock | 1.000 ns in `func`, 5.000 ns in `shift` | WNS -40.3 ps, TNS -46 ps at SS after placement, ideal clocks | run 03 |
+| setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; `signoff --early` sdc and exceptions pass | run 03 |
+| hold at FF | met | -53.1 ps after repair on the older RTL | run 02 |
+| eviction rate | 16 cycles a tile (the requirements accept 24 at 32 lanes) | 16.00 | bench `workload` |
+| fill rate, compressed | 4 cycles a tile | 4.00 | bench `workload` |
+| fill rate, raw | 6 cycles a tile | 6.00 | bench `workload` |
+| fill latency | 8 cycles | 7 | bench `workload` |
+| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 83,921 cells, 11,719 um2 at `LANES` = 32; 79,473 at 64 on the first RTL | run 03, run 01 |
+| outline | 3:2, long edges north and south, 52% at the start | core 249.264 x 166.320 um, die 253.584 x 170.640 um, 52.0% at the floorplan, 52.8% placed | run 03 |
+| macros | seven, 8,379 um2 | placed by query; wires over each macro at most 47.9% of its M6 tracks | run 03 |
+| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; shift simulation passes on a routed-estimate netlist of run 02 | run 03, run 02 |
+| clock gating | at least 92% of flops | 98.15% | run 02 netlist |
+| SLVT | at most 32% of cells | 2.5% | run 02 after repair |
+| power, idle | at most 15% of sustained | 14.2% (estimate: repaired database, placement parasitics, TT) | run 02 |
+| power, fill only | at most 40% of sustained | 22.0% (same estimate) | run 02 |
+| static IR drop | 2% per rail | not run | |
+| layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | run 03 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | passed (2 of 2 items) | signoff mutants |
+
+## Status
+
+Closed:
+
+- The full RTL at `LANES` = 32, with the specification, the interface
+  document, the reference model, two Murphi models of the ordering protocol
+  (`make model`, no counterexample) and a self-checking bench of eleven runs
+  that passes with coverage and mutants in CI.
+- The flow from synthesis through detailed placement on the designed
+  floorplan, with the floorplan check, its failure test and
+  `signoff run --early` in CI.
+- The project's own checks for scan shift, the four-state reset run,
+  clock gating and SLVT share, utilization, power and clock slew, each with
+  a failure test (`make checks`; they need the final database).
+
+Open:
+
+- Detailed routing, fill, GDS, extraction, the hand-off views and a whole
+  sign-off run. The first back end (run 02, older RTL) stopped in detailed
+  routing with 25,998 violations after its first pass, mostly on M2.
+- Hold at FF and the timing after the clock tree on the current RTL.
+- The design is 68% above the planned 50,000 cells; the outline follows the
+  sizing formula from the synthesized area, so it is not yet frozen.
+- The items in `signoff/pending`. The command accepts only one list of open
+  items, so bench rows would also go there rather than in `tb/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `dtc_pkg.sv` holds `LANES` |
+| `macros/` | the behavioural model of `fakeram7_64x256`, whose kit view is an empty stub |
+| `tb/` | the self-checking top-level testbench, with depth cache and crossbar models |
+| `model/` | the Python reference model, the vector generator and the Murphi ordering models |
+| `tests/cases/` | vectors written by `model/make_cases.py` |
+| `constraints/` | SDC for the `func` and `shift` modes and the shared port part |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | the table of runs and the records of runs that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator, KLayout, Python 3.11, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default
+`/opt/orfs/flow`). `make model` also needs rumur (Debian package `rumur`).
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make test` | the test command that CI runs: model self-test, `signoff run signoff/dtc.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks, the floorplan check and its failure test, and `signoff run --early` on the placed database |
+| `make model` | the two Murphi models of the ordering protocol (about three minutes) |
+| `make detail_place` | the flow from synthesis to the placed and stitched database in `build/dtc/` |
+| `make final` | the back end to the routed database and GDS |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off run |
+
+`build/` may be a link to a folder elsewhere; every stage writes its database
+there.
