@@ -131,3 +131,11 @@ test-function:
 
 # The README's test command, which CI runs.
 test: test-model test-function flow-ci
+
+# LAYOUT PICTURE
+# doc/layout.png is written by this target and committed with its scripts.
+PICTURE_DB ?= $(BUILD_DIR)/3_4_detail_place.odb
+.PHONY: picture
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(BUILD_DIR)/layout_boxes.txt $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/layout_boxes.txt doc/layout.png 900

@@ -10,6 +10,8 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
+The picture shows the placed cells (blue) and the seven macros (grey) of run 03: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+
 ## Targets and results
 
 The figures below come from commit 9ba48d0 unless a row says otherwise:
