@@ -139,3 +139,12 @@ PICTURE_DB ?= $(BUILD_DIR)/3_4_detail_place.odb
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(BUILD_DIR)/layout_boxes.txt $(OPENROAD) -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/layout_boxes.txt doc/layout.png 900
+
+# SIGN-OFF
+# Every stage from a clean build to the GDS and the views, then the whole
+# sign-off run and the project's own checks. It takes hours, so CI leaves
+# it out.
+.PHONY: signoff
+signoff: backend
+	signoff run signoff/dtc.toml -j $(THREADS)
+	$(MAKE) checks
