@@ -146,5 +146,5 @@ picture:
 # it out.
 .PHONY: signoff
 signoff: backend
-	signoff run signoff/dtc.toml -j $(THREADS)
-	$(MAKE) checks
+	signoff run signoff/dtc.toml -j $(THREADS); status=$$?; \
+	$(MAKE) checks && exit $$status
