@@ -14,32 +14,34 @@ The picture shows the placed cells (blue) and the seven macros (grey) of run 03:
 
 ## Targets and results
 
-The figures below come from commit 9ba48d0 unless a row says otherwise:
-the bench and mutant figures from `signoff run --only
-lock,design,bench,coverage,mutants`, and the layout figures from the flow
-that CI runs (run 03 in `runs/`). `dtc` is the only level and it is flat, so
-flat timing is the sign-off's own timing. The design is **not signed off**:
-no whole sign-off run has been made on a routed layout yet.
+The layout figures come from run 04 in `runs/` (RTL of commit 1d6818f), the
+bench figures from the workload run on the same RTL, and the coverage and
+mutant figures from `signoff run --only coverage,mutants` at commit 9ba48d0
+(the same RTL but for the reset copy of 1d6818f). `dtc` is the only level
+and it is flat, so flat timing is the sign-off's own timing. The design is
+**not signed off**: no whole sign-off run has been made on a routed layout
+yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.000 ns in `func`, 5.000 ns in `shift` | WNS -40.3 ps, TNS -46 ps at SS after placement, ideal clocks | run 03 |
-| setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; `signoff --early` sdc and exceptions pass | run 03 |
-| hold at FF | met | -53.1 ps after repair on the older RTL | run 02 |
+| clock | 1.000 ns in `func`, 5.000 ns in `shift` | setup WNS at SS: -53.1 ps after placement (ideal clocks), -12.3 ps after the tree and repair, -85.8 ps at global route | run 04 |
+| setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; `signoff --early` sdc and exceptions pass | run 04 |
+| hold at FF | met | -111 ps after repair (scan links between clock gate groups) | run 04 |
 | eviction rate | 16 cycles a tile (the requirements accept 24 at 32 lanes) | 16.00 | bench `workload` |
 | fill rate, compressed | 4 cycles a tile | 4.00 | bench `workload` |
 | fill rate, raw | 6 cycles a tile | 6.00 | bench `workload` |
 | fill latency | 8 cycles | 7 | bench `workload` |
-| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 83,921 cells, 11,719 um2 at `LANES` = 32; 79,473 at 64 on the first RTL | run 03, run 01 |
-| outline | 3:2, long edges north and south, 52% at the start | core 249.264 x 166.320 um, die 253.584 x 170.640 um, 52.0% at the floorplan, 52.8% placed | run 03 |
-| macros | seven, 8,379 um2 | placed by query; wires over each macro at most 47.9% of its M6 tracks | run 03 |
-| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; shift simulation passes on a routed-estimate netlist of run 02 | run 03, run 02 |
+| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,887 cells, 11,651 um2 at `LANES` = 32; 79,473 at 64 on the first RTL | run 04, run 01 |
+| outline | 3:2, long edges north and south, 52% at the start | core 248.832 x 166.320 um, die 253.152 x 170.640 um, 51.9% at the floorplan, 52.9% placed | run 04 |
+| macros | seven, 8,379 um2 | placed by query; wires over each macro at most 47.3% of its M6 tracks | run 04 |
+| routing | no overflow, signals on M1 to M7 | global route: 0 overflow, M2 53%; detailed routing not finished | run 04 |
+| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes on a netlist of run 02 | run 04, run 02 |
 | clock gating | at least 92% of flops | 98.15% | run 02 netlist |
-| SLVT | at most 32% of cells | 2.5% | run 02 after repair |
-| power, idle | at most 15% of sustained | 14.2% (estimate: repaired database, placement parasitics, TT) | run 02 |
+| SLVT | at most 32% of cells | 0.3% after repair | run 04 |
+| power, idle | at most 15% of sustained | 14.2% (estimate: repaired database of run 02, placement parasitics, TT) | run 02 |
 | power, fill only | at most 40% of sustained | 22.0% (same estimate) | run 02 |
 | static IR drop | 2% per rail | not run | |
-| layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | run 03 |
+| layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | run 04 |
 | coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | passed (2 of 2 items) | signoff mutants |
 
@@ -62,8 +64,12 @@ Open:
 
 - Detailed routing, fill, GDS, extraction, the hand-off views and a whole
   sign-off run. The first back end (run 02, older RTL) stopped in detailed
-  routing with 25,998 violations after its first pass, mostly on M2.
-- Hold at FF and the timing after the clock tree on the current RTL.
+  routing with 25,998 violations after its first pass, mostly on M2; run 04
+  reached global routing with no overflow.
+- Setup after the tree (-85.8 ps at global route) and hold at SS and FF
+  (-180 ps and -111 ps on scan links between clock gate groups).
+- The first fill staging macro's write data, a die width from the return
+  registers, is the worst placed path (-53.1 ps).
 - The design is 68% above the planned 50,000 cells; the outline follows the
   sizing formula from the synthesized area, so it is not yet frozen.
 - The items in `signoff/pending`. The command accepts only one list of open
