@@ -35,13 +35,14 @@ yet.
 | outline | 3:2, long edges north and south, 52% at the start | core 248.832 x 166.320 um, die 253.152 x 170.640 um, 51.9% at the floorplan, 52.9% placed | run 04 |
 | macros | seven, 8,379 um2 | placed by query; wires over each macro at most 47.3% of its M6 tracks | run 04 |
 | routing | no overflow, signals on M1 to M7 | global route: 0 overflow, M2 53%; detailed routing not finished | run 04 |
-| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes on a netlist of run 02 | run 04, run 02 |
-| clock gating | at least 92% of flops | 98.15% | run 02 netlist |
-| SLVT | at most 32% of cells | 0.3% after repair | run 04 |
+| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 on the global-route netlist | run 04 |
+| clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) | run 04 global-route netlist |
+| SLVT | at most 32% of cells | 0.31% after repair | run 04 |
 | power, idle | at most 15% of sustained | 14.2% (estimate: repaired database of run 02, placement parasitics, TT) | run 02 |
 | power, fill only | at most 40% of sustained | 22.0% (same estimate) | run 02 |
 | static IR drop | 2% per rail | not run | |
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | run 04 |
+| reset | no control output unknown after reset | four-state run passes on the RTL and on the synthesized netlist | run 04 |
 | coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | passed (2 of 2 items) | signoff mutants |
 
