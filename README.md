@@ -14,10 +14,10 @@ The picture shows the placed cells (blue) and the seven macros (grey) of run 03:
 
 ## Targets and results
 
-The layout figures come from run 04 in `runs/` (RTL of commit 1d6818f), the
-bench figures from the workload run on the same RTL, and the coverage and
-mutant figures from `signoff run --only coverage,mutants` at commit 9ba48d0
-(the same RTL but for the reset copy of 1d6818f). `dtc` is the only level
+The layout figures come from run 04 in `runs/` (RTL of commit 1d6818f). The
+bench, coverage and mutant figures come from CI's test command on a clean
+clone of commit ef30552 (the same RTL), whose placement repeated run 04
+exactly. `dtc` is the only level
 and it is flat, so flat timing is the sign-off's own timing. The design is
 **not signed off**: no whole sign-off run has been made on a routed layout
 yet.
@@ -44,7 +44,7 @@ yet.
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | run 04 |
 | reset | no control output unknown after reset | four-state run passes on the RTL and on the synthesized netlist | run 04 |
 | coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | passed (2 of 2 items) | signoff mutants |
+| mutants | 85% of 30, 70% of 20 more in control logic | 86.7% and 100% | signoff mutants |
 
 ## Status
 
@@ -71,7 +71,7 @@ Open:
   (-180 ps and -111 ps on scan links between clock gate groups).
 - The first fill staging macro's write data, a die width from the return
   registers, is the worst placed path (-53.1 ps).
-- The design is 68% above the planned 50,000 cells; the outline follows the
+- The design is 66% above the planned 50,000 cells; the outline follows the
   sizing formula from the synthesized area, so it is not yet frozen.
 - The items in `signoff/pending`. The command accepts only one list of open
   items, so bench rows would also go there rather than in `tb/pending`.
