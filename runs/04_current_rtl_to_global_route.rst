@@ -57,3 +57,7 @@ at global route ends at ``u_evict_intake.dc_evict_ready_reg``.
 Not run: detailed routing to completion (it was started after this record
 and stopped before the end of the session), fill, GDS, extraction, views and
 the whole sign-off run.
+
+CI's test command on a clean clone of ef30552 (the same RTL) repeated this
+placement exactly, 84,970 placed cells and WNS -53.08 ps, and passed in 21
+minutes.
