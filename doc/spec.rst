@@ -219,6 +219,29 @@ Fill side
 * A token waits at the head of the update queue until every fill accepted
   before its packet has been looked up.
 
+Model checking
+~~~~~~~~~~~~~~
+
+The rules above are checked by two Murphi models, one of the messages and
+one of the pipeline cycle by cycle (``make model``, about three minutes).
+Neither finds a counterexample. With one rule taken out at a time they show
+what the rule is for:
+
+* without the stamp compare, a queued fill, a repeated surface base packet
+  and an eviction of the same tile deadlock;
+* without the token hold at the sector writer, a raw eviction writes a
+  sector that a fill of the old surface is still reading;
+* without the copy at lookup, a clear fill returns the next clear value;
+* without the token wait at the update queue, a fill is looked up under a
+  later configuration;
+* if a repeated base does not flush, a tile recorded as clear reads back
+  wrong after a reset;
+* if the crossbar keeps returns across a reset, a stale line is installed;
+* without the limit on outstanding tokens, the modular counts alias.
+
+Each of these is a directed case of the testbench. The scope of each model
+is written at its head.
+
 Metadata cache
 ~~~~~~~~~~~~~~
 
