@@ -54,9 +54,29 @@ pins between clock gate groups, which the hold repair did not close; the
 scan stitch does not yet order chains by clock group. The worst setup path
 at global route ends at ``u_evict_intake.dc_evict_ready_reg``.
 
-Not run: detailed routing to completion (it was started after this record
-and stopped before the end of the session), fill, GDS, extraction, views and
-the whole sign-off run.
+Detailed routing
+----------------
+
+Detailed routing was started on 8 threads after global routing. Its first
+pass took 29 minutes (34 GB at the peak) and left 28,003 violations, most on
+M2 and M3, over 959,739 um of wire and 1,126,294 vias::
+
+   Viol/Layer      M2     M3     M4    M5
+   eolKeepOut    8754    822    542    90
+   Recheck       5083   3189    914   155
+   Short         2103    536    479   193
+   EOL           1316    212    116    26
+   Metal Spacing  712    845    594   218
+
+The second pass had brought the count down to 20,650 at 30% of its work
+after 13 minutes, and was stopped there to end the session; at that pace
+each pass takes about 40 minutes on 8 threads, so a full route takes
+several hours. The M2 end-of-line and pin access markers lead, so the next
+attempt should give M2 more room (a higher global-route adjustment on M2,
+cell padding at legalization) before routing again.
+
+Not run: the rest of detailed routing, fill, GDS, extraction, views and the
+whole sign-off run.
 
 CI's test command on a clean clone of ef30552 (the same RTL) repeated this
 placement exactly, 84,970 placed cells and WNS -53.08 ps, and passed in 21

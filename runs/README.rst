@@ -48,12 +48,12 @@ of the core.
      - 21,889 (53%)
    * - 04
      - 1d6818f
-     - global routing
+     - detailed routing, stopped in pass 2
      - -53.1 placed, -12.3 after repair, -85.8 at global route
      - -5.5, -0.02, -8.4
      - -180 SS, -111 FF after repair
      - 0 at global route
-     - not run
+     - 28,003 after pass 1
      - 21,885 (53%) placed, 24,197 (58%) after repair
 
 Records: ``01_first_placement.rst``, ``02_first_back_end.rst``,
