@@ -34,7 +34,7 @@ yet.
 | size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,887 cells, 11,651 um2 at `LANES` = 32; 79,473 at 64 on the first RTL | run 04, run 01 |
 | outline | 3:2, long edges north and south, 52% at the start | core 248.832 x 166.320 um, die 253.152 x 170.640 um, 51.9% at the floorplan, 52.9% placed | run 04 |
 | macros | seven, 8,379 um2 | placed by query; wires over each macro at most 47.3% of its M6 tracks | run 04 |
-| routing | no overflow, signals on M1 to M7 | global route: 0 overflow, M2 53%; detailed routing not finished | run 04 |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route: 0 overflow, M2 53%; detailed routing not finished (28,003 violations after pass 1) | run 04 |
 | scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 on the global-route netlist | run 04 |
 | clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) | run 04 global-route netlist |
 | SLVT | at most 32% of cells | 0.31% after repair | run 04 |
@@ -65,8 +65,10 @@ Open:
 
 - Detailed routing, fill, GDS, extraction, the hand-off views and a whole
   sign-off run. The first back end (run 02, older RTL) stopped in detailed
-  routing with 25,998 violations after its first pass, mostly on M2; run 04
-  reached global routing with no overflow.
+  routing with 25,998 violations after its first pass, mostly on M2. Run 04
+  routed globally with no overflow; its first detailed pass left 28,003
+  violations, led by M2 end-of-line and pin access markers, and it was
+  stopped in its second pass.
 - Setup after the tree (-85.8 ps at global route) and hold at SS and FF
   (-180 ps and -111 ps on scan links between clock gate groups).
 - The first fill staging macro's write data, a die width from the return
