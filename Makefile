@@ -25,6 +25,17 @@ export DTC_FILES := $(abspath $(RTL_FILES))
 COMMON := flow/common.tcl
 SDC := constraints/dtc_ports.sdc constraints/dtc_func.sdc constraints/dtc_shift.sdc
 
+# CONTENT STAMPS
+# Every stage depends on a stamp that holds the checksums of its inputs. The
+# stamp is written again only when a checksum changes, so a stage is redone
+# when the content of an input changes and not when only its date does.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Each OpenROAD stage runs in its own session with 8 threads, logs to
 # build/dtc/logs and records its run time.
 define openroad_stage
@@ -45,7 +56,8 @@ flow-ci: detail_place check-floorplan check-floorplan-bad early
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
-$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/abc_delay.script
+synth_inputs := $(RTL_FILES) design.json flow/synth.tcl flow/abc_delay.script
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null; status=$$?; \
@@ -54,36 +66,44 @@ $(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/abc_delay.scrip
 
 # FLOORPLAN, MACROS, PINS, GRID
 floorplan: $(BUILD)/2_1_floorplan.odb
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(SDC)
+floorplan_inputs := $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(SDC)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call openroad_stage,floorplan)
 
 macros: $(BUILD)/2_2_macros.odb
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(COMMON)
+macros_inputs := $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(COMMON)
+$(BUILD)/2_2_macros.odb: $(STAMPS)/macros.sum
 	$(call openroad_stage,macros)
 
 pins: $(BUILD)/2_3_pins.odb
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl flow/crossings.tcl $(COMMON)
+pins_inputs := $(BUILD)/2_2_macros.odb flow/pins.tcl flow/crossings.tcl $(COMMON)
+$(BUILD)/2_3_pins.odb: $(STAMPS)/pins.sum
 	$(call openroad_stage,pins)
 
 pdn: $(BUILD)/2_4_pdn.odb
-$(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_pins.odb flow/pdn.tcl $(COMMON)
+pdn_inputs := $(BUILD)/2_3_pins.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/2_4_pdn.odb: $(STAMPS)/pdn.sum
 	$(call openroad_stage,pdn)
 
 # SCAN AND PLACEMENT
 scan_swap: $(BUILD)/3_1_scan_swap.odb
-$(BUILD)/3_1_scan_swap.odb: $(BUILD)/2_4_pdn.odb flow/scan_swap.tcl $(COMMON)
+scan_swap_inputs := $(BUILD)/2_4_pdn.odb flow/scan_swap.tcl $(COMMON)
+$(BUILD)/3_1_scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call openroad_stage,scan_swap)
 
 global_place: $(BUILD)/3_2_global_place.odb
-$(BUILD)/3_2_global_place.odb: $(BUILD)/3_1_scan_swap.odb flow/global_place.tcl $(COMMON) $(SDC)
+global_place_inputs := $(BUILD)/3_1_scan_swap.odb flow/global_place.tcl $(COMMON) $(SDC)
+$(BUILD)/3_2_global_place.odb: $(STAMPS)/global_place.sum
 	$(call openroad_stage,global_place)
 
 scan_stitch: $(BUILD)/3_3_scan_stitch.odb
-$(BUILD)/3_3_scan_stitch.odb: $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
+scan_stitch_inputs := $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
+$(BUILD)/3_3_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call openroad_stage,scan_stitch)
 
 detail_place: $(BUILD)/3_4_detail_place.odb
-$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_scan_stitch.odb flow/detail_place.tcl $(COMMON) $(SDC)
+detail_place_inputs := $(BUILD)/3_3_scan_stitch.odb flow/detail_place.tcl $(COMMON) $(SDC)
+$(BUILD)/3_4_detail_place.odb: $(STAMPS)/detail_place.sum
 	$(call openroad_stage,detail_place)
 
 # CHECKS
@@ -115,6 +135,11 @@ clean-flow:
 # BACK END
 include flow/backend.mk
 include scripts/checks.mk
+
+# Inputs that are built are made before their checksums are taken.
+STAGES := synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
+	cts repair global_route detail_route eco fill final timing liberty abstract
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: | $(filter $(BUILD)/% $(VIEWS)/%,$($(stage)_inputs))))
 
 # MODELS AND TESTS
 # The Murphi models take about three minutes on four threads, so they stay

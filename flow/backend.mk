@@ -32,19 +32,23 @@ endef
 backend: views
 
 cts: $(BUILD)/4_1_cts.odb
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_4_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
+cts_inputs := $(BUILD)/3_4_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call backend_stage,cts,,cts)
 
 repair: $(BUILD)/4_2_repair.odb
-$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_cts.odb flow/repair_timing.tcl $(COMMON) $(SDC)
+repair_inputs := $(BUILD)/4_1_cts.odb flow/repair_timing.tcl $(COMMON) $(SDC)
+$(BUILD)/4_2_repair.odb: $(STAMPS)/repair.sum
 	$(call backend_stage,repair_timing,,repair)
 
 global_route: $(BUILD)/5_1_global_route.odb
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl $(COMMON) $(SDC)
+global_route_inputs := $(BUILD)/4_2_repair.odb flow/global_route.tcl $(COMMON) $(SDC)
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call backend_stage,global_route,,global_route)
 
 detail_route: $(BUILD)/5_2_detail_route.odb
-$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
+detail_route_inputs := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
+$(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(call backend_stage,detail_route,,detail_route)
 
 # The ECO stage runs only with ECO=1, between detailed routing and fill.
@@ -55,16 +59,19 @@ ROUTED := 5_2_detail_route
 endif
 
 eco: $(BUILD)/5_2_eco.odb
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(COMMON) $(SDC)
+eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(COMMON) $(SDC)
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
 	$(call backend_stage,eco,,eco)
 
 fill: $(BUILD)/5_3_fill.odb
-$(BUILD)/5_3_fill.odb: $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
+fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
+$(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sum
 	$(call backend_stage,fill,FILL_INPUT=$(ROUTED),fill)
 
 FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.gds
 final: $(FINAL)
-$(FINAL) &: $(BUILD)/5_3_fill.odb flow/final.tcl $(COMMON)
+final_inputs := $(BUILD)/5_3_fill.odb flow/final.tcl $(COMMON)
+$(FINAL) &: $(STAMPS)/final.sum
 	$(call backend_stage,final,,final)
 
 # VIEWS AND FINAL TIMING
@@ -83,14 +90,16 @@ SDC_VIEWS := $(foreach mode,$(MODES),$(VIEWS)/dtc_$(mode).sdc)
 views: $(TIMING_REPORTS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(ABSTRACT_VIEWS) $(SDC_VIEWS) $(VIEWS)/dtc.gds
 	@grep -h '^FINAL' $(TIMING_REPORTS)
 
-$(BUILD)/reports/6_final_%.txt: $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+timing_inputs := $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+$(BUILD)/reports/6_final_%.txt: $(STAMPS)/timing.sum
 	$(call backend_stage,views,VIEW=timing MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),timing_$*)
 
 # The SS session of each mode writes that mode's constraints as timed.
 $(VIEWS)/dtc_%.sdc: $(BUILD)/reports/6_final_%_SS.txt
 	@test -f $@
 
-$(VIEWS)/dtc_%.lib: $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+liberty_inputs := $(FINAL) flow/views.tcl $(COMMON) $(SDC)
+$(VIEWS)/dtc_%.lib: $(STAMPS)/liberty.sum
 	$(call backend_stage,views,VIEW=liberty CORNER=$*,liberty_$*)
 
 # OpenRCX reads one rule set for ASAP7, so every corner gets the same
@@ -99,7 +108,8 @@ $(VIEWS)/dtc_%.spef: $(BUILD)/6_final.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(ABSTRACT_VIEWS) &: $(FINAL) flow/views.tcl $(COMMON)
+abstract_inputs := $(FINAL) flow/views.tcl $(COMMON)
+$(ABSTRACT_VIEWS) &: $(STAMPS)/abstract.sum
 	$(call backend_stage,views,VIEW=abstract,abstract)
 
 $(VIEWS)/dtc.gds: $(BUILD)/6_final.gds
