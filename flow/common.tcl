@@ -148,6 +148,24 @@ proc is_flop_to_swap {inst} {
   return [expr {[string match DFFHQN* $name] && ![string match u_reset_sync.* [$inst getName]]}]
 }
 
+# LEGALIZATION
+# One free site to the right of every cell. The first detailed routing pass
+# on abutted cells left 28,000 markers, two thirds of them on M2, where the
+# M1 pins of neighbouring cells compete for their access vias.
+proc legalize {stage} {
+  set_placement_padding -global -left 0 -right 1
+  detailed_placement
+  if {$stage eq "placement"} {
+    optimize_mirroring
+  }
+  utl::teeStringBegin
+  check_placement -verbose
+  set report [utl::teeStringEnd]
+  if {[regexp {DPL-\d+} $report]} {
+    stop "check_placement failed after $stage"
+  }
+}
+
 # LEGALITY CHECKS
 proc check_macros {} {
   set core [[block] getCoreArea]

@@ -50,81 +50,116 @@ repair_clock_nets -max_wire_length 50
 # CLOCK GROUPS
 # The tree builder balances the clock gates' subtrees coarsely. The flops
 # behind one gate arrive within a few ps of each other, but the groups'
-# means spread over 140 ps. A group is the flops behind one gate, or for
-# ungated flops, the flops on one leaf buffer. Every group that arrives early
-# gets a chain of BUFx4 at the clock input of its gate or leaf buffer, one
-# for each 20 ps that it lies below the target, which is the 90th percentile
-# of the group means.
-proc clock_net_feeds_gate {net} {
+# means spread over 140 ps. A group is the flops behind their nearest gate,
+# or for ungated flops, the flops on one leaf net. Every group that arrives
+# early gets a chain of BUFx4, one for each 20 ps that it lies below the
+# target, which is the 90th percentile of the group means. A gate's chain
+# goes at its clock input. A leaf group's chain hangs on the leaf net and
+# drives only that group's flops, because a leaf net can also feed buffers
+# further down the tree, and a chain at the leaf buffer's input would delay
+# those groups twice.
+proc clock_driver {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  return 0
+  return ""
 }
 
-proc clock_group_root {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set leaf ""
-  for {set level 0} {$level < 30} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+proc clock_gate_above {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [clock_driver $net]
     if {$driver eq ""} {
-      return $leaf
+      return ""
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
-      return [list $driver CLK]
-    }
-    if {$level == 0 && ![clock_net_feeds_gate $net]} {
-      set leaf [list $driver A]
+      return $driver
     }
     set net [[$driver findITerm A] getNet]
   }
-  return $leaf
+  stop "clock path from [$net getName] is deeper than 40 cells"
 }
 
 estimate_parasitics -placement
 set groups [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property [$pin instance] ref_name] in $macro_masters} continue
-  set group [clock_group_root $pin]
-  if {$group ne ""} {
-    dict lappend groups $group [get_property $pin arrival_max_rise]
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate [clock_gate_above [$iterm getNet]]
+  if {$gate ne ""} {
+    set group [list gate $gate]
+  } else {
+    set group [list leaf [$iterm getNet]]
+  }
+  dict lappend groups $group [list $iterm [get_property $pin arrival_max_rise]]
+}
+
+foreach group [dict keys $groups] {
+  lassign $group kind gate
+  if {$kind eq "gate" && [clock_gate_above [[$gate findITerm CLK] getNet]] ne ""} {
+    stop "[$gate getName] lies behind another clock gate, and the group chains assume none does"
   }
 }
+
 set means {}
-dict for {group times} $groups {
-  lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+dict for {group sinks} $groups {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 1]}]
+  }
+  lappend means [expr {$total / [llength $sinks]}]
 }
 set sorted [lsort -real $means]
 set group_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
 puts [format "CTS %d clock groups, means %.1f to %.1f ps, target %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $group_target]
 
-set delay_step 20.0
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set added 0
-foreach group [dict keys $groups] mean $means {
-  lassign $group gate input
-  set count [expr {int(($group_target - $mean) / $delay_step + 0.5)}]
-  set clock_pin [$gate findITerm $input]
-  lassign [$gate getLocation] x y
+proc insert_delay_chain {count feed x y} {
+  global added
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   for {set i 0} {$i < $count} {incr i} {
-    set feed [$clock_pin getNet]
-    set buffer [odb::dbInst_create [block] $delay_master clkbuf_gate_$added]
+    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$added]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create [block] clknet_gate_$added]
     $net setSigType CLOCK
-    $clock_pin disconnect
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    set feed $net
     incr added
+  }
+  return $feed
+}
+
+set delay_step 20.0
+set added 0
+foreach group [dict keys $groups] mean $means {
+  set count [expr {int(($group_target - $mean) / $delay_step + 0.5)}]
+  if {$count < 1} continue
+  lassign $group kind group_root
+  if {$kind eq "gate"} {
+    set clock_pin [$group_root findITerm CLK]
+    set feed [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign [$group_root getLocation] x y
+    $clock_pin connect [insert_delay_chain $count $feed $x $y]
+  } else {
+    set sinks [dict get $groups $group]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[lindex $sink 0] getAvgXY] valid sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set net [insert_delay_chain $count $group_root $x $y]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 }
 puts "CTS $added delay buffers at the groups' clock inputs"
@@ -225,13 +260,7 @@ foreach pin $sram_clock_pins {
 global_connect
 
 # LEGALIZATION
-detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set placement [utl::teeStringEnd]
-if {[regexp {DPL-\d+} $placement]} {
-  stop "check_placement failed after the tree"
-}
+legalize "the tree"
 
 # REPORTS
 estimate_parasitics -placement

@@ -15,14 +15,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-utl::teeStringBegin
-check_placement -verbose
-set placement [utl::teeStringEnd]
-if {[regexp {DPL-\d+} $placement]} {
-  stop "check_placement failed"
-}
+legalize "placement"
 
 # REPORTS
 estimate_parasitics -placement

@@ -50,8 +50,9 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
+legalize "the ECO"
 
 # NETS TO ROUTE AGAIN
 # A net is routed again when one of its cells is new, moved or resized. Its

@@ -40,10 +40,18 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
   stop "global routing failed: $message"
 }
 
-# TIMING ON ROUTED ESTIMATES
-# Repair on these estimates ran for over 15 minutes on the full design
-# without closing hold, so timing is only reported here, and the ECO stage
-# repairs what is left on the extracted wires.
+# SETUP REPAIR ON ROUTED ESTIMATES
+# The routed estimates read up to 40 ps worse than placement's, on the
+# plane-fit selectors and the eviction handshake. Setup is repaired here,
+# and hold only in the ECO stage on extracted wires, because a hold repair
+# on these estimates ran for over 15 minutes without closing.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_corners "routed estimates"
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+legalize "global routing repair"
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
@@ -57,7 +65,6 @@ if {![regexp {Found 0 net violations} $antennas]} {
 }
 
 # REPORTS
-set_case_analysis 0 [get_ports scan_en]
 report_corners "global routing"
 report_design_area
 report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $build/reports/5_1_global_route_setup.txt

@@ -45,19 +45,17 @@ report_corners "setup repair"
 # HOLD
 # scan_en is left free, so the shift paths from QN to SI are repaired too.
 # The margin covers the step from placement estimates to extracted wires.
-# The tree's skew of about 150 ps needs more hold buffers than the stock cap
-# of 20% of the cells allows.
+# Nearly every scan link needs delay, more than the stock cap of 20% of the
+# cells allows. The platform bars the HB delay cells with the other
+# fractional cells, but they are freed here. With buffers alone, repair
+# stalled at -51 ps after 17,428 buffers, and a short run with the delay
+# cells freed then closed the remaining 5,439 endpoints.
 unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 
 # LEGALIZATION
-detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set placement [utl::teeStringEnd]
-if {[regexp {DPL-\d+} $placement]} {
-  stop "check_placement failed after repair"
-}
+legalize "repair"
 
 # REPORTS
 estimate_parasitics -placement
