@@ -8,11 +8,13 @@ CHECK_NETLIST ?=
 POWER_DB ?= $(BUILD_DIR)/6_final.odb
 UTILIZATION_DBS ?= $(BUILD_DIR)/3_4_detail_place.odb $(BUILD_DIR)/6_final.odb
 
-.PHONY: checks check-scan check-four-state check-gating check-utilization check-power check-clock-slew \
+.PHONY: checks checks-bad check-scan check-four-state check-gating check-utilization check-power check-clock-slew \
 	check-scan-bad check-four-state-bad check-gating-bad check-utilization-bad check-power-bad \
 	check-clock-slew-bad
 
 checks: check-scan check-four-state check-gating check-utilization check-power check-clock-slew
+checks-bad: check-scan-bad check-four-state-bad check-gating-bad check-utilization-bad check-power-bad \
+	check-clock-slew-bad
 
 # CHECKS
 check-scan:
