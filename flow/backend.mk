@@ -68,11 +68,17 @@ fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
 $(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sum
 	$(call backend_stage,fill,FILL_INPUT=$(ROUTED),fill)
 
-FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.gds
-final: $(FINAL)
+FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef
+final: $(FINAL) $(BUILD)/6_final.gds
 final_inputs := $(BUILD)/5_3_fill.odb flow/final.tcl $(COMMON)
 $(FINAL) &: $(STAMPS)/final.sum
 	$(call backend_stage,final,,final)
+
+# GDS
+gds_inputs := $(BUILD)/6_final.def flow/stream.py
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/stream.py 2>&1 | tee $(LOGS)/stream.log
 
 # VIEWS AND FINAL TIMING
 # Every corner and mode is timed in a session of its own, and every Liberty
