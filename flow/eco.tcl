@@ -48,7 +48,10 @@ foreach inst [[block] getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
+# On extracted parasitics the default moves crashed the tool in the first
+# ECO of run 05 (signal 11 after about 20 iterations, with and without
+# buffering), so setup is repaired by threshold swaps and sizing.
+repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup" -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -verbose
