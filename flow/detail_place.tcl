@@ -7,10 +7,14 @@ file mkdir $build/reports
 # scan_en is left free here: under its case analysis the resizer would leave
 # its 16,000 loads on one net. Every switching port gets its own buffer, then
 # slew, capacitance and fanout are repaired, which turns scan_en and the
-# synchronized reset into trees.
+# synchronized reset into trees. Synthesis leaves one tie cell for each
+# constant, so each tie load gets a tie cell of its own: in run 05 a single
+# TIELOx1 drove 40 output buffers with a slew of 1.7 ns.
 read_constraints func 1
 setup_timing
 buffer_ports -inputs -outputs
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
