@@ -370,6 +370,19 @@ north and south. The macro area is three 16.72 x 84 um ``fakeram_256x128``
 ``fakeram7_256x32`` (351 um2). The outline is fixed at RTL freeze from the
 first synthesis at the chosen ``LANES``.
 
+The RTL is frozen at ``LANES`` = 32 with the RTL of commit 1d6818f, whose
+synthesis gives 11,651 um2 of cells and 17,497 flops to swap. The outline
+that follows is fixed from then on:
+
+=====  =================  ==========
+area   width x height um  size
+=====  =================  ==========
+core   248.832 x 166.320  41,386 um2
+die    253.152 x 170.640  43,198 um2
+=====  =================  ==========
+
+The floorplan's utilization is 51.9%, and 52.9% after placement (run 04).
+
 Placement
 ~~~~~~~~~
 

@@ -55,6 +55,25 @@ of the core.
      - 0 at global route
      - 28,003 after pass 1
      - 21,885 (53%) placed, 24,197 (58%) after repair
+   * - 05a
+     - 1d6818f
+     - global routing, with buffers alone for hold
+     - -4.5 after repair, -50.0 at global route
+     - -0.02, -3.0
+     - -51.0 after repair, -52.4 FF at global route
+     - 0 at global route
+     - not run
+     - 24,154 (58%) after repair
+   * - 05
+     - 1d6818f
+     - GDS, views and the whole sign-off run
+     - -12.8 after repair, 0.0 at global route, -55.6 extracted
+     - -0.04, 0.0, -1.745 extracted
+     - -17.5 after repair, -26.1 FF at global route, -44.5 SS and -33.3 FF extracted
+     - 0 at global route
+     - 0 after pass 4
+     - 24,209 (58%) after repair, 24,209 (58.5%) final
 
 Records: ``01_first_placement.rst``, ``02_first_back_end.rst``,
-``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``.
+``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
+``05_clock_groups_and_hold.rst`` (runs 05a and 05).
