@@ -55,6 +55,14 @@ repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup" -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -verbose
+
+# A resized cell can overlap its neighbours, so it is unlocked to move.
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 legalize "the ECO"
 
 # NETS TO ROUTE AGAIN
