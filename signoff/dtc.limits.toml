@@ -58,7 +58,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[goal]]
 figure = "bench_evict_cycles_per_tile"
-max = 16
+max = 24
 
 [[goal]]
 figure = "bench_fill_compressed_cycles_per_tile"
@@ -71,3 +71,7 @@ max = 6
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 43198

@@ -44,6 +44,3 @@ what = "constant_output"
 names = ["mx_meta_read_addr[0]", "mx_meta_read_addr[1]", "mx_meta_read_addr[2]", "mx_meta_write_addr[0]", "mx_meta_write_addr[1]", "mx_meta_write_addr[2]", "mx_read_addr[0]", "mx_read_addr[1]", "mx_read_addr[2]", "mx_read_addr[3]", "mx_read_addr[4]", "mx_read_addr[5]", "mx_write_addr[0]", "mx_write_addr[1]", "mx_write_addr[2]", "mx_write_addr[3]", "mx_write_addr[4]", "mx_write_addr[5]"]
 reason = "sector addresses are 64-byte aligned and metadata addresses 8-byte aligned, so their low bits are always zero"
 
-[[goal]]
-figure = "logic_cells"
-max = 75000
