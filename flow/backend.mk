@@ -17,6 +17,8 @@ export FF_LIBS := $(call asap7_libs,FF,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_
 THREADS ?= 8
 export THREADS
 
+TIMING := $(COMMON) flow/timing.tcl
+
 # BACKEND STAGES
 # Each stage runs in a session of its own, logs to build/dtc/logs and adds
 # its run time to times.txt.
@@ -37,12 +39,14 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call backend_stage,cts,,cts)
 
 repair: $(BUILD)/4_2_repair.odb
-repair_inputs := $(BUILD)/4_1_cts.odb flow/repair_timing.tcl $(COMMON) $(SDC)
+repair_inputs := $(BUILD)/4_1_cts.odb flow/repair_timing.tcl $(TIMING) $(SDC)
 $(BUILD)/4_2_repair.odb: $(STAMPS)/repair.sum
-	$(call backend_stage,repair_timing,,repair)
+	$(call backend_stage,repair_timing,REPAIR_CORNER=SS,repair_SS)
+	$(call backend_stage,repair_timing,REPAIR_CORNER=FF,repair_FF)
+	$(call backend_stage,repair_timing,REPAIR_CORNER=TT,repair_TT)
 
 global_route: $(BUILD)/5_1_global_route.odb
-global_route_inputs := $(BUILD)/4_2_repair.odb flow/global_route.tcl $(COMMON) $(SDC)
+global_route_inputs := $(BUILD)/4_2_repair.odb flow/global_route.tcl $(TIMING) $(SDC)
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.sum
 	$(call backend_stage,global_route,,global_route)
 
@@ -59,9 +63,12 @@ ROUTED := 5_2_detail_route
 endif
 
 eco: $(BUILD)/5_2_eco.odb
-eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(COMMON) $(SDC)
+eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(TIMING) $(SDC)
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
-	$(call backend_stage,eco,,eco)
+	$(call backend_stage,eco,ECO_STEP=SS,eco_SS)
+	$(call backend_stage,eco,ECO_STEP=FF,eco_FF)
+	$(call backend_stage,eco,ECO_STEP=TT,eco_TT)
+	$(call backend_stage,eco,ECO_STEP=route,eco_route)
 
 fill: $(BUILD)/5_3_fill.odb
 fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)

@@ -34,135 +34,20 @@ foreach inst [macro_instances] {
 puts "CTS [llength $sram_clock_pins] SRAM clock pins set aside"
 
 # TREE
-# BUFx12 drives the trunk and BUFx4 the leaves, both LVT like the flops.
+# BUFx12 drives the root and BUFx4 the leaves, both LVT like the flops. In
+# run 05 the tree builder took BUFx12 for every leaf (3,009 of them), added
+# dummy loads for balance, and 661 delay buffers were then chained above the
+# clock gates, all of which toggle at idle. With BUFx4 leaves, no dummy loads
+# and no chains, about 700 fewer cells toggle above the gates, their power at
+# placement fell by 44%, and the flops' arrivals at SS spread 49 ps from the
+# 10th to the 90th percentile.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
-
-# LONG CLOCK WIRES
-# A few leaf nets reach sinks 50 um and more away, which slows their clock
-# pins past 60 ps at TT. Those wires are buffered again.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
-
-# CLOCK GROUPS
-# The tree builder balances the clock gates' subtrees coarsely. The flops
-# behind one gate arrive within a few ps of each other, but the groups'
-# means spread over 140 ps. A group is the flops behind their nearest gate,
-# or for ungated flops, the flops on one leaf net. Every group that arrives
-# early gets a chain of BUFx4, one for each 20 ps that it lies below the
-# target, which is the 90th percentile of the group means. A gate's chain
-# goes at its clock input. A leaf group's chain hangs on the leaf net and
-# drives only that group's flops, because a leaf net can also feed buffers
-# further down the tree, and a chain at the leaf buffer's input would delay
-# those groups twice.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc clock_gate_above {net} {
-  for {set level 0} {$level < 40} {incr level} {
-    set driver [clock_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  stop "clock path from [$net getName] is deeper than 40 cells"
-}
-
-estimate_parasitics -placement
-set groups [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] in $macro_masters} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set gate [clock_gate_above [$iterm getNet]]
-  if {$gate ne ""} {
-    set group [list gate $gate]
-  } else {
-    set group [list leaf [$iterm getNet]]
-  }
-  dict lappend groups $group [list $iterm [get_property $pin arrival_max_rise]]
-}
-
-foreach group [dict keys $groups] {
-  lassign $group kind gate
-  if {$kind eq "gate" && [clock_gate_above [[$gate findITerm CLK] getNet]] ne ""} {
-    stop "[$gate getName] lies behind another clock gate, and the group chains assume none does"
-  }
-}
-
-set means {}
-dict for {group sinks} $groups {
-  set total 0.0
-  foreach sink $sinks {
-    set total [expr {$total + [lindex $sink 1]}]
-  }
-  lappend means [expr {$total / [llength $sinks]}]
-}
-set sorted [lsort -real $means]
-set group_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
-puts [format "CTS %d clock groups, means %.1f to %.1f ps, target %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $group_target]
-
-proc insert_delay_chain {count feed x y} {
-  global added
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$added]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [block] clknet_gate_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    set feed $net
-    incr added
-  }
-  return $feed
-}
-
-set delay_step 20.0
-set added 0
-foreach group [dict keys $groups] mean $means {
-  set count [expr {int(($group_target - $mean) / $delay_step + 0.5)}]
-  if {$count < 1} continue
-  lassign $group kind group_root
-  if {$kind eq "gate"} {
-    set clock_pin [$group_root findITerm CLK]
-    set feed [$clock_pin getNet]
-    $clock_pin disconnect
-    lassign [$group_root getLocation] x y
-    $clock_pin connect [insert_delay_chain $count $feed $x $y]
-  } else {
-    set sinks [dict get $groups $group]
-    set x 0
-    set y 0
-    foreach sink $sinks {
-      lassign [[lindex $sink 0] getAvgXY] valid sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    set x [expr {$x / [llength $sinks]}]
-    set y [expr {$y / [llength $sinks]}]
-    set net [insert_delay_chain $count $group_root $x $y]
-    foreach sink $sinks {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-puts "CTS $added delay buffers at the groups' clock inputs"
 
 # UNGATED TREE
 # The nets that the tree grew from clk through buffers alone, without a

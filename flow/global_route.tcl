@@ -1,28 +1,8 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 read_db $build/4_2_repair.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach library $::env(${corner}_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-set ::clock_tree_built 1
-read_constraints func 1
-setup_timing
-set_wire_rc -clock -layer M5
+load_corner SS
 file mkdir $build/reports
-
-proc report_corners {label} {
-  foreach corner {SS FF} {
-    foreach check {max min} {
-      report_checks -path_delay $check -scenes $corner -group_path_count 1 -format end
-    }
-  }
-  report_tns -max
-  report_tns -min
-  puts "GLOBAL ROUTE $label done"
-}
 
 # LAYER ADJUSTMENTS
 # M2 gives about half of its tracks to pin access and to the vias down to the
@@ -42,14 +22,16 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
 
 # SETUP REPAIR ON ROUTED ESTIMATES
 # The routed estimates read up to 40 ps worse than placement's, on the
-# plane-fit selectors and the eviction handshake. Setup is repaired here,
-# and hold only in the ECO stage on extracted wires, because a hold repair
-# on these estimates ran for over 15 minutes without closing.
+# plane-fit selectors and the eviction handshake. Setup is repaired here at
+# SS, and hold only in the ECO stage on extracted wires, because a hold
+# repair on these estimates ran for over 15 minutes without closing. Run 05
+# lost 55.6 ps of setup between these estimates and the extracted layout, so
+# repair aims 30 ps beyond them and leaves the rest to the ECO stage.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-report_corners "routed estimates"
+report_slack "GLOBAL ROUTE routed estimates"
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 legalize "global routing repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -65,9 +47,9 @@ if {![regexp {Found 0 net violations} $antennas]} {
 }
 
 # REPORTS
-report_corners "global routing"
+report_slack "GLOBAL ROUTE global routing"
 report_design_area
-report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $build/reports/5_1_global_route_setup.txt
-report_checks -path_delay min -scenes FF -group_path_count 20 -format end > $build/reports/5_1_global_route_hold.txt
+report_checks -path_delay max -group_path_count 20 -format end > $build/reports/5_1_global_route_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $build/reports/5_1_global_route_hold.txt
 
 write_stage 5_1_global_route

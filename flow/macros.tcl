@@ -15,6 +15,14 @@ proc on_sites {value} {
   return [expr {$site_width * round($value / $site_width)}]
 }
 
+proc master_width {name} {
+  return [microns [[[ord::get_db] findMaster $name] getWidth]]
+}
+
+proc master_height {name} {
+  return [microns [[[ord::get_db] findMaster $name] getHeight]]
+}
+
 proc place_one {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -41,7 +49,7 @@ set fill [macro_instances fakeram7_64x256]
 if {[llength $fill] != 2} {
   stop "expected two fakeram7_64x256, found [llength $fill]"
 }
-set fill_width 33.25
+set fill_width [master_width fakeram7_64x256]
 place_one [lindex $fill 0] $core_x0 $core_y0 MY
 place_one [lindex $fill 1] [expr {$core_x0 + $fill_width + $decoder_channel}] $core_y0 R0
 
@@ -52,8 +60,8 @@ set evict [macro_instances fakeram_256x128]
 if {[llength $evict] != 3} {
   stop "expected three fakeram_256x128, found [llength $evict]"
 }
-set evict_width 16.72
-set evict_height 84.0
+set evict_width [master_width fakeram_256x128]
+set evict_height [master_height fakeram_256x128]
 set x [expr {$core_x0 + $intake_width}]
 foreach inst $evict {
   place_one $inst $x [expr {$core_y1 - $evict_height}] R0
@@ -69,9 +77,9 @@ set tags [macro_instances fakeram7_256x32]
 if {[llength $codes] != 1 || [llength $tags] != 1} {
   stop "expected one fakeram_256x64 and one fakeram7_256x32"
 }
-set tag_width 8.36
-set code_width 16.72
-set corner_height 42.0
+set tag_width [master_width fakeram7_256x32]
+set code_width [master_width fakeram_256x64]
+set corner_height [master_height fakeram7_256x32]
 place_one [lindex $tags 0] [expr {$core_x1 - $tag_width}] [expr {$core_y1 - $corner_height}] R0
 place_one [lindex $codes 0] [expr {$core_x1 - $tag_width - $meta_channel - $code_width}] [expr {$core_y1 - $corner_height}] MY
 

@@ -2,51 +2,92 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 3_2_global_place
 
-# CHAINS BY PLACEMENT
-# The scan flops are cut into 16 strips of equal count from west to east.
-# Each chain starts at its scan_in pin on the south edge, climbs north
-# through the half of its strip away from its pins and comes back south
-# through the half nearer them to its scan_out pin. Each link runs from QN to
-# SI, so a shift inverts the data at every stage.
+# CHAINS BY CLOCK GROUP
+# A link between two clock-gate groups crosses their clock skew, and in run 05
+# such links were nearly all of the 14,582 hold misses before repair. Each
+# chain therefore runs through whole groups: the groups (flops behind one
+# gate, or all ungated flops) are sorted west to east by their centre and cut
+# into 16 chains of equal count. Within its strip a chain starts at its
+# scan_in pin on the south edge, climbs north through the groups in the half
+# away from its pins and comes back south through the other half to its
+# scan_out pin. Each link runs from QN to SI, so a shift inverts the data at
+# every stage.
 set chains 16
-set flops {}
+set groups [dict create]
 foreach inst [[block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    stop "[$inst getName] has no clock net"
+  }
+  dict lappend groups [$clock getName] [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {items index} {
+  set total 0
+  foreach item $items {
+    incr total [lindex $item $index]
+  }
+  return [expr {$total / [llength $items]}]
+}
+
+set flops {}
+foreach group [lsort -command {apply {{a b} {
+    upvar groups groups
+    expr {[centre [dict get $groups $a] 1] - [centre [dict get $groups $b] 1]}
+  }}} [dict keys $groups]] {
+  foreach item [dict get $groups $group] {
+    lappend flops [linsert $item 1 $group]
   }
 }
 if {[llength $flops] < $chains} {
   stop "only [llength $flops] scan flops"
 }
-set flops [lsort -integer -index 1 $flops]
 
 set count [llength $flops]
 set start 0
 set orders {}
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $chains}]
-  set strip [lrange $flops $start [expr {$end - 1}]]
+  set pieces [dict create]
+  foreach item [lrange $flops $start [expr {$end - 1}]] {
+    dict lappend pieces [lindex $item 1] $item
+  }
   set start $end
-  set half [expr {[llength $strip] / 2}]
-  set west [lrange $strip 0 [expr {$half - 1}]]
-  set east [lrange $strip $half end]
+  set placed {}
+  dict for {group items} $pieces {
+    lappend placed [list $group [centre $items 2] [centre $items 3]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set west [lrange $placed 0 [expr {$half - 1}]]
+  set east [lrange $placed $half end]
   set pin_box [[[block] findBTerm "scan_out\[$chain\]"] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set middle_x [lindex $strip $half 1]
-  if {$pin_x >= $middle_x} {
-    set up [lsort -integer -index 2 $west]
-    set down [lsort -integer -decreasing -index 2 $east]
+  if {$half == 0 || $pin_x >= [lindex $placed $half 1]} {
+    set up $west
+    set down $east
   } else {
-    set up [lsort -integer -index 2 $east]
-    set down [lsort -integer -decreasing -index 2 $west]
+    set up $east
+    set down $west
   }
   set order {}
-  foreach item [concat $up $down] {
-    lappend order [lindex $item 0]
+  foreach piece [lsort -integer -index 2 $up] {
+    foreach item [lsort -integer -index 3 [dict get $pieces [lindex $piece 0]]] {
+      lappend order [lindex $item 0]
+    }
   }
+  foreach piece [lsort -integer -decreasing -index 2 $down] {
+    foreach item [lsort -integer -decreasing -index 3 [dict get $pieces [lindex $piece 0]]] {
+      lappend order [lindex $item 0]
+    }
+  }
+  incr crossings [expr {[dict size $pieces] - 1}]
   lappend orders $order
 }
+puts "SCAN [dict size $groups] clock groups, $crossings links between groups"
 
 # STITCHING
 # scan_out is tied low in the RTL. Each scan_out port leaves the tie net and
