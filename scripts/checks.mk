@@ -10,7 +10,7 @@ UTILIZATION_DBS ?= $(BUILD_DIR)/3_4_detail_place.odb $(BUILD_DIR)/6_final.odb
 
 .PHONY: checks checks-bad check-scan check-four-state check-gating check-utilization check-power check-clock-slew \
 	check-scan-bad check-four-state-bad check-gating-bad check-utilization-bad check-power-bad \
-	check-clock-slew-bad
+	check-clock-slew-bad unit-size
 
 checks: check-scan check-four-state check-gating check-utilization check-power check-clock-slew
 checks-bad: check-scan-bad check-four-state-bad check-gating-bad check-utilization-bad check-power-bad \
@@ -41,6 +41,10 @@ check-power:
 check-clock-slew:
 	@mkdir -p $(CHECKS_LOGS)
 	$(PYTHON) scripts/clock_slew.py 2>&1 | tee $(CHECKS_LOGS)/clock_slew.log
+
+# UNIT SIZE
+unit-size:
+	$(PYTHON) scripts/unit_size.py --netlist $(BUILD)/1_synth.v
 
 # FAILURE TESTS
 # Each check must fail on a broken copy of its input, or on a bound set
