@@ -77,6 +77,51 @@ set ::clock_tree_built 1
 read_constraints func 1
 estimate_parasitics -placement
 
+# CLOCK GATE ENABLES
+# A clock gate sits near the top of the tree and is clocked about 180 ps
+# before the flops that launch its enable. With the first tree of run 06 the
+# long enable cones of 69 gates missed setup at SS, and repair stalled at
+# -93 ps on one of them. Each gate whose enable misses gets BUFx4 stages at
+# its clock input, one for every 25 ps of the miss and at most four, which
+# delays its flops by the same amount.
+proc insert_delay_chain {gate count} {
+  global added
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] clknet_gate_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+    incr added
+  }
+  $clock_pin connect $feed
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set late_gates {}
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack < 0} {
+    lappend late_gates [list $inst [expr {min(4, int(ceil(-$slack / 25.0)))}]]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set added 0
+foreach item $late_gates {
+  insert_delay_chain {*}$item
+}
+puts "CTS $added delay buffers at the clock inputs of [llength $late_gates] gates with late enables"
+estimate_parasitics -placement
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin loads 25 fF, too much for a leaf of the register tree,
 # so each SRAM gets a BUFx12 of its own beside its pin. The buffer hangs on

@@ -25,13 +25,15 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
 # plane-fit selectors and the eviction handshake. Setup is repaired here at
 # SS, and hold only in the ECO stage on extracted wires, because a hold
 # repair on these estimates ran for over 15 minutes without closing. Run 05
-# lost 55.6 ps of setup between these estimates and the extracted layout, so
-# repair aims 30 ps beyond them and leaves the rest to the ECO stage.
+# lost 55.6 ps of setup between these estimates and the extracted layout.
+# Path by path the gap was 33.5 ps at the median and 45.5 ps at the 95th
+# percentile, mostly as coupling on long M5 and M6 wires, so repair aims
+# 45 ps beyond the estimates and leaves the rest to the ECO stage.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_slack "GLOBAL ROUTE routed estimates"
 global_route -start_incremental
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 45 -repair_tns 100 -verbose
 legalize "global routing repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

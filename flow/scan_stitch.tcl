@@ -32,6 +32,32 @@ proc centre {items index} {
   return [expr {$total / [llength $items]}]
 }
 
+# Inside a group the chain goes from each flop to the nearest one left,
+# starting next to where the last group ended. Sorted by one coordinate
+# alone, the links of run 06's first try averaged 15.5 um.
+proc nearest_path {items start} {
+  lassign $start x y
+  set path {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend path $item
+    lassign [lrange $item 2 3] x y
+  }
+  return $path
+}
+
 set flops {}
 foreach group [lsort -command {apply {{a b} {
     upvar groups groups
@@ -74,14 +100,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set down $west
   }
   set order {}
-  foreach piece [lsort -integer -index 2 $up] {
-    foreach item [lsort -integer -index 3 [dict get $pieces [lindex $piece 0]]] {
+  set last [list [expr {[$pin_box xMin]}] [expr {[$pin_box yMax]}]]
+  foreach piece [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]] {
+    foreach item [nearest_path [dict get $pieces [lindex $piece 0]] $last] {
       lappend order [lindex $item 0]
-    }
-  }
-  foreach piece [lsort -integer -decreasing -index 2 $down] {
-    foreach item [lsort -integer -decreasing -index 3 [dict get $pieces [lindex $piece 0]]] {
-      lappend order [lindex $item 0]
+      set last [lrange $item 2 3]
     }
   }
   incr crossings [expr {[dict size $pieces] - 1}]
