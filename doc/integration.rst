@@ -91,10 +91,10 @@ layer  width um    pitch um  role
 =====  ==========  ========  ====================================
 M1     0.018       0.54      rails along the rows
 M2     0.018       0.54      rails along the rows
-M5     0.12        10.8      straps, and the macros' own straps
+M5     0.12        7.2       straps, and the macros' own straps
 M6     0.288       10.8      straps
 M7     0.544       21.6      straps
-M8     1.6         21.6      mesh
+M8     1.6         10.8      mesh, each pair over an M6 pair
 M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 

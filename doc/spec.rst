@@ -456,6 +456,40 @@ length, stitched by placement, through every flop but the two synchronizer
 stages. In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` and ``rst_n``
 are 1 by case analysis and the clock period is 5 ns.
 
+Clock tree
+~~~~~~~~~~
+
+The tree drives 17,499 flops, 437 clock gates and the seven SRAMs from one
+port. It has two parts. The upper part takes ``clk`` from the south edge to
+the 437 gates and to the 316 ungated flops across the whole core, and the
+lower part fans each gate out to its own 4 to 544 flops. Each scan chain runs
+through whole gate groups in turn, so that few scan links cross two groups.
+
+We size the insertion delay at SS from the measured stage delays of this
+floorplan. A BUFx12 stage with its share of the H-tree's wire takes 35 to
+45 ps, the clock port's driver about 35 ps, the gate about 30 ps, and a
+BUFx4 leaf about 45 ps.
+
+=============================  ======  ==========
+part                           stages  SS ps
+=============================  ======  ==========
+port and its driver            1       35
+upper tree to the gates        4 to 5  160 to 200
+clock gate                     1       30
+lower tree, BUFx4 at the leaf  2 to 3  90 to 135
+total at a gated flop                  315 to 400
+=============================  ======  ==========
+
+The ungated flops and the SRAMs are balanced against that by the delay
+buffers that the tree builder adds. On top of it, a gate whose enable
+cone misses setup is clocked up to 100 ps later (four BUFx4), because its
+enable is launched by flops that arrive about 180 ps after the gate. The
+block should therefore reach a mean insertion of about 400 to 470 ps at SS,
+with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
+SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
+50 ps input hold. ``make clock_tree_report`` measures the tree at each
+corner.
+
 Power grid
 ~~~~~~~~~~
 

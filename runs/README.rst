@@ -73,7 +73,17 @@ of the core.
      - 0 at global route
      - 0 after pass 4
      - 24,209 (58%) after repair, 24,209 (58.5%) final
+   * - 06
+     - 1d6818f
+     - global routing; detailed routing under way
+     - -51.6 after repair, +0.2 at global route
+     - 0.0 at global route
+     - +14.5 SS, +14.2 FF, +16.9 TT after repair; -14.4 SS at global route
+     - 0 at global route
+     - not finished
+     - 23,456 (57%) at global route
 
 Records: ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
-``05_clock_groups_and_hold.rst`` (runs 05a and 05).
+``05_clock_groups_and_hold.rst`` (runs 05a and 05),
+``06_tree_scan_order_and_corners.rst``.
