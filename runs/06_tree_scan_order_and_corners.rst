@@ -134,8 +134,29 @@ the new grid rebuilt on run 05's final database, sign-off's IR check read
 1.182% on VDD and 1.160% on VSS (8.3 mV). The new grid has not yet been
 through sign-off's DRC.
 
+Detailed routing
+----------------
+
+Detailed routing ran on 8 threads from the global-route database and was
+stopped after its third pass so that the work could be recorded in time.
+Its markers after each pass:
+
+=====  ==============  ==============
+pass   run 05          run 06
+=====  ==============  ==============
+0      27,626          28,465
+1      3,206           3,258
+2      1,710           2,002
+=====  ==============  ==============
+
+The passes took about 38, 50 and 29 minutes, about as long as run 05's.
+Run 05 needed two more passes to reach 0.
+
 Not done or not checked
 -----------------------
+
+* Detailed routing was stopped in pass 3, so run 06 has no routed
+  database, no extracted timing, no ECO and no sign-off run.
 
 * The setup margin of 45 ps was not kept, so the extracted layout is
   expected to miss setup again by the gap measured in run 05.

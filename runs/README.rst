@@ -75,12 +75,12 @@ of the core.
      - 24,209 (58%) after repair, 24,209 (58.5%) final
    * - 06
      - 1d6818f
-     - global routing; detailed routing under way
+     - detailed routing, stopped in pass 3
      - -51.6 after repair, +0.2 at global route
      - 0.0 at global route
      - +14.5 SS, +14.2 FF, +16.9 TT after repair; -14.4 SS at global route
      - 0 at global route
-     - not finished
+     - 2,002 after pass 2
      - 23,456 (57%) at global route
 
 Records: ``01_first_placement.rst``, ``02_first_back_end.rst``,

@@ -19,9 +19,9 @@ through the whole sign-off run, which ended `SIGNOFF OPEN` (slack,
 electrical and goals open). Run 06 rebuilt the back end from the same RTL
 (commit 1d6818f) with the flow of commit 06353b7: a new clock tree, scan
 chains through whole clock-gate groups, repair one corner a session and a
-denser power grid. Its figures below reach global routing; its detailed
-routing had not finished when these figures were taken, so it has no
-extracted timing and no sign-off run yet. Run 05's figures come from its
+denser power grid. Its figures below reach global routing. Its detailed
+routing was stopped in pass 3 with 2,002 markers (run 05 had 1,710 at the
+same pass), so it has no extracted timing and no sign-off run yet. Run 05's figures come from its
 second whole sign-off run on the flow as of commit 6aba6f2. Records are in
 `runs/`. `dtc` is the only level and it is flat, so flat timing is the
 sign-off's own timing.
@@ -40,7 +40,7 @@ sign-off's own timing.
 | size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 103,329 placed | same netlist; 97,302 placed after the tree and repair |
 | outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 58.5% final | same outline; 57% at global route |
 | macros | seven, 8,379 um2 | placed by query; the macros check passes | same places |
-| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow (M2 53.4%); detailed route 0 violations after 5 passes; the routing check passes | global route 0 overflow (M2 52.0%) |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow (M2 53.4%); detailed route 0 violations after 5 passes; the routing check passes | global route 0 overflow (M2 52.0%); detailed route stopped after pass 2 at 2,002 markers |
 | DRC and LVS | clean | drc and lvs pass on the streamed GDS | not yet routed |
 | scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 | 16 chains of 1,093 to 1,094 flops, 437 links between clock groups; the floorplan check's scan part passes |
 | clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) | same netlist |
@@ -84,7 +84,8 @@ Closed:
 
 Open:
 
-- No layout is signed off. Run 06 must finish detailed routing, the ECO
+- No layout is signed off. Run 06 must run detailed routing again (about two
+  hours on 8 threads; it was stopped in pass 3), the ECO
   stage (`make final ECO=1`, which now repairs one corner a session) and the
   whole sign-off run.
 - Setup. Repair at global route was asked for a 45 ps margin and stopped
