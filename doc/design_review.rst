@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was found later by
-reading the plan again. Each finding below has its failing case, its
-severity, the fix that the design carries, and the test or run that covers
-it. What has been run on the current design, with its result, is listed in
-the README and the run records under runs/.
+requirements and the plan. A second set of cases was found later in another
+reading of the plan. Each finding is listed with the fix that the design
+carries and the test or run that exercises it. Results of those tests and
+runs on the current design are given in the project README and the run
+records.
 
 Findings of the first review
 ----------------------------
@@ -19,7 +19,7 @@ Findings of the first review
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - DR-1
      - A fill accepted just after a surface base packet is looked up before the
        token reaches the metadata cache and hits the old surface's line. A
@@ -29,7 +29,7 @@ Findings of the first review
      - Fills are stamped with the configuration count and looked up only once
        that many tokens are applied. A token waits until every earlier fill
        has been looked up. A flush waits for the outstanding line read.
-     - Murphi message model; bench runs ``ordering`` (the three orders) and
+     - Murphi message model, and bench runs ``ordering`` (the three orders) and
        ``metadata`` (flush against an outstanding line read)
    * - DR-2
      - A reset between beats leaves the neighbour and the block disagreeing on
@@ -45,10 +45,10 @@ Findings of the first review
      - A metadata line read outstanding at reset returns after the sweep and
        is installed as another line.
      - high
-     - The crossbar's port logic is reset with ``rst_n`` and drops every
-       return of a read accepted before the reset (interface requirement).
-     - bench run ``reset_mx``; the crossbar model asserts on a return not
-       requested since the reset
+     - The crossbar's port logic is reset with ``rst_n`` and drops all
+       returns of reads accepted before the reset (interface requirement).
+     - bench run ``reset_mx``, in which the crossbar model asserts on a
+       return not requested since the reset
    * - DR-4
      - A raw fill between its lookup and its reads sees an eviction of the same
        tile overwrite sector 0.
@@ -56,7 +56,7 @@ Findings of the first review
      - A fill enters the fill in-flight table at its hazard check and leaves
        at its last return, and an eviction's sector writes wait while its tile
        is in the table.
-     - Murphi pipeline model; bench run ``ordering`` with fill staging full
+     - Murphi pipeline model, and bench run ``ordering`` with fill staging full
        and ``dc_fill_ready`` low
    * - DR-5
      - A hashed in-flight table stalls most fills behind a full staging.
@@ -68,15 +68,15 @@ Findings of the first review
        over a macro with 731 M6 tracks.
      - high
      - The two fill staging macros are mirrored to face one channel, and the
-       wires over every macro are counted.
-     - floorplan check in CI (crossing count under 60% of M6 tracks); global
-       route overflow
+       wires over each macro are counted.
+     - floorplan check in CI (crossing count under 60% of M6 tracks) and
+       global route overflow
    * - DR-7
      - A new clear value silently changes every tile recorded as clear.
      - medium
      - A clear value packet flushes like a base change, and the interface
        allows it only with a whole-surface clear.
-     - model round trip; bench run ``config``
+     - model round trip and bench run ``config``
    * - DR-8
      - A core sized before scan comes out near 55% utilization.
      - medium
@@ -107,7 +107,7 @@ Findings of the first review
      - Reading a sector from both fill staging macros at once leaves no
        write-free cycle, so a raw tile takes 9 cycles.
      - low
-     - Every fill staging access is one beat, alternating macros, with a skid
+     - Each fill staging access is one beat, alternating macros, with a skid
        register in front of the writes.
      - bench run ``workload``, raw fill rate figure
    * - DR-13
@@ -115,11 +115,11 @@ Findings of the first review
      - medium
      - The pass-through stages have no reset and ``pt_out_valid`` is not
        gated.
-     - bench runs ``reset_random`` and ``workload`` check every word two
-       cycles later
+     - bench runs ``reset_random`` and ``workload``, which check each word
+       two cycles later
 
-Cases of the second review
---------------------------
+Cases found later
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +128,14 @@ Cases of the second review
    * - id
      - failing case
      - fix or settlement
-     - covered by
+     - test or run
    * - R2-1
      - A queued fill of surface A, a packet for surface B and an eviction of
        the same tile number in B wait for each other.
      - Evictions are stamped with the configuration count, a fill ignores
        evictions with a later stamp, and the sector writer holds a token until
        every earlier fill is in the fill in-flight table.
-     - Murphi message and pipeline models; bench run ``ordering``
+     - Murphi message and pipeline models, and bench run ``ordering``
    * - R2-2
      - A fill looked up before a clear value packet is decoded after it and
        returns the new clear value.
@@ -144,13 +144,13 @@ Cases of the second review
    * - R2-3
      - A surface base packet that repeats the current base does not flush, and
        ``dc_idle`` may still be high at the next edge.
-     - Every surface base packet flushes. ``dc_idle`` is low in the cycle
-       after every accepted transfer.
+     - A surface base packet always flushes. ``dc_idle`` is low in the cycle
+       after each accepted transfer.
      - bench run ``config``
    * - R2-4
      - A read return from before a reset is taken as data for a new fill with
        the same id.
-     - The crossbar discards every return of a read accepted before a reset
+     - The crossbar discards all returns of reads accepted before a reset
        (interface requirement), and the bench tests with a memory latency
        longer than the sweep.
      - bench run ``reset_mx``

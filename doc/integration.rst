@@ -1,7 +1,7 @@
 Maybole-DTC integration notes
 =============================
 
-Maybole-DTC is placed once in every depth-cache slice, between the depth cache
+Maybole-DTC is placed once in each depth-cache slice, between the depth cache
 on its west edge and the memory crossbar on its east edge, with the render
 back end's color write bus crossing it from south to north. It is one flat
 hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
@@ -31,7 +31,7 @@ Outline
 area        width x height um  size        position
 ==========  =================  ==========  ====================================
 die         253.152 x 170.640  43,198 um2  origin at its south-west corner
-core        248.832 x 166.320  41,386 um2  inset 2.160 um from every die edge
+core        248.832 x 166.320  41,386 um2  inset 2.160 um from each die edge
 ==========  =================  ==========  ====================================
 
 The long edges face north and south. Signals use M1 to M7, and M8 and M9 hold
@@ -71,9 +71,9 @@ north  ``pt_out_valid``, ``pt_out_data[543:0]``             545    M5, M7  127.6
 
 The west groups run from north to south in the order of the table, with the
 eviction channel beside the intake, and the east groups likewise, with the
-metadata port beside the metadata cache. Every ``pt_out`` bit stands at the
+metadata port beside the metadata cache. Each ``pt_out`` bit is placed at the
 same x as its ``pt_in`` bit and on the same layer, so the bus crosses the
-slice in straight lines. ``scan_in[k]`` stands just west of ``scan_out[k]``.
+slice in straight lines. ``scan_in[k]`` is placed just west of ``scan_out[k]``.
 
 Supply
 ------
@@ -82,7 +82,7 @@ Supply
 straps, 1.6 um wide, running north to south from y = 2.151 to 168.489 um at a
 pitch of 21.6 um. The ``VSS`` straps are centred at x = 7.16 + 21.6k um and
 the ``VDD`` straps at x = 10.36 + 21.6k um, for k = 0 to 11. The chip must
-connect every strap of both nets.
+connect all straps of both nets.
 
 The grid below the pins:
 
@@ -99,19 +99,20 @@ M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
 Static IR drop inside the block is 1.98% (13.9 mV) with the supply fed at the
-M9 pins (run 05), against a limit of 2% a rail. The chip's own drop to the
-pins adds to it, so the chip must budget its drop to the block's pins out of
-the same 2% or agree a share with us. The macros were assumed to draw 4 mW
-for each ``fakeram_256x128``, 2 mW for each ``fakeram7_64x256`` and the
-``fakeram_256x64``, and 1 mW for the ``fakeram7_256x32``.
+M9 pins (run 05), against a limit of 2% a rail. The drop in the chip grid up
+to the pins adds to this figure. The chip must therefore budget its drop to
+the block's pins out of the same 2%, or agree a share with us. The macros
+were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
+``fakeram7_64x256`` and the ``fakeram_256x64``, and 1 mW for the
+``fakeram7_256x32``.
 
 Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge, and the tree starts at
-that port. Every flop, clock gate and SRAM clock pin hangs on it, and there is
-no other clock. The functional mode runs at 1.0 GHz and scan shift at 200 MHz
-(5 ns) on the same pin.
+that port. All flops, clock gates and SRAM clock pins hang on it, and there
+is no other clock. The functional mode runs at 1.0 GHz and scan shift at
+200 MHz (5 ns) on the same pin.
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
@@ -131,7 +132,7 @@ the hold of the macro inputs and the setup of their read data.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
-is nearest the mean arrival of all registers at every corner. Sign-off puts
+is nearest the mean arrival of all registers at each corner. Sign-off puts
 that mean at 476.0 ps at SS, 353.9 ps at TT and 284.1 ps at FF (run 05). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
@@ -146,7 +147,7 @@ ports                                      input delay ps  output delay ps
 =========================================  ==============  ===============
 
 Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving them and outputs with a
-load of 5 fF. Every input is captured by a register and every output comes
+load of 5 fF. Each input is captured by a register and each output comes
 from one.
 
 Reset
@@ -163,8 +164,8 @@ tag RAM is then cleared by a 256-cycle sweep.
 =========================================  ==================================  ==================================
 ports                                      during reset and the sweep          after the sweep
 =========================================  ==================================  ==================================
-every ready and valid output on the west   low from the assertion of           handshakes as specified, and an
-and east edges                             ``rst_n``, within 1 ns by           access in the first cycle is
+ready and valid outputs on the west and    low from the assertion of           handshakes as specified, and an
+east edges                                 ``rst_n``, within 1 ns by           access in the first cycle is
                                            constraint                          accepted
 ``dc_idle``                                low                                 high while nothing is in progress
 data, address, id, beat and last outputs   not reset, meaningful only with     as specified
@@ -181,17 +182,17 @@ fills and dirty metadata lines. A tile whose sectors were partly written reads
 back undefined data until it is evicted again.
 
 The crossbar's port logic for this block must be reset by the same
-``rst_n``. The crossbar must then discard every data and metadata return for a
-read that it accepted before the reset, however late memory answers it,
+``rst_n``. The crossbar must then discard all data and metadata returns for
+reads that it accepted before the reset, however late memory answers them,
 because a return kept across the reset would install a stale metadata line.
 
 Scan
 ----
 
 The block has full scan in 16 chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]`` through every flop except the two synchronizer stages, 1,093
-or 1,094 flops a chain (run 05). Every link runs from QN to SI, so a chain
-inverts the data at every stage. Chains 0 to 7 have their pins west of the
+``scan_out[k]`` through all flops except the two synchronizer stages, 1,093
+or 1,094 flops a chain (run 05). Each link runs from QN to SI, so the data is
+inverted at each stage of a chain. Chains 0 to 7 have their pins west of the
 pass-through pins and chains 8 to 15 east of them.
 
 Shift runs at 200 MHz with ``scan_en`` and ``rst_n`` held high, because the
@@ -199,7 +200,7 @@ shift SDC fixes both by case analysis. ``rst_n`` must stay high while the
 chains shift, or they are cleared. The functional SDC fixes ``scan_en`` at 0.
 Sign-off therefore does not time a transition of ``scan_en``. The flow builds
 the ``scan_en`` tree and repairs its paths against the 500 ps port budget at
-the 1 ns period, but that is the flow's own timing only. A capture that
+the 1 ns period, but that is only the flow's timing. A capture that
 switches ``scan_en`` between two edges 1 ns apart is not signed off.
 
 Neighbours
@@ -210,7 +211,7 @@ outcome wherever requests meet, are in Maybole-DTC interface, sections
 Handshakes, Requirements on the crossbar, Requirements on the depth cache and
 Reset.
 
-* Every valid/ready sender holds valid and its payload until the transfer,
+* Each valid/ready sender holds valid and its payload until the transfer,
   and its valid does not depend on ready.
 * The crossbar returns the written data for a read accepted after a write to
   the same address, across the write and read channels and across the
@@ -227,8 +228,8 @@ Reset.
 * Before a reset that must keep memory consistent, the depth cache sends a
   surface base packet and waits for ``dc_idle`` to be high. The first sample
   that counts is taken at the second edge after the last transfer.
-* The render back end gets no back-pressure on the pass-through: a word on
-  ``pt_in`` appears on ``pt_out`` exactly two cycles later.
+* The render back end gets no back-pressure on the pass-through. A word on
+  ``pt_in`` appears on ``pt_out`` two cycles later.
 
 SRAM models
 -----------
@@ -237,12 +238,12 @@ The seven macros are the kit's fakeram views: three ``fakeram_256x128`` for
 eviction staging, two ``fakeram7_64x256`` for fill staging, and one
 ``fakeram_256x64`` and one ``fakeram7_256x32`` for the metadata codes and
 tags. Their LEF is an abstract of pins and obstructions. Their Liberty has a
-single typical view, which the flow reads at every corner, so every SS and FF
-figure through a macro rests on typical timing and is an estimate. The SDC
-widens the derate on macro cells to 10%. The kit's Verilog view of
+single typical view, which the flow reads at all corners. All SS and FF
+figures through a macro therefore rest on typical timing and are estimates.
+The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
-model in ``macros/fakeram7_64x256.sv``. Power figures that
-include the macros are estimates too (63.36 mW at sign-off, run 05).
+model in ``macros/fakeram7_64x256.sv``. Power figures that include the
+macros are estimates too (63.36 mW at sign-off, run 05).
 
 Open items
 ----------
@@ -260,7 +261,7 @@ As of run 05 the block is not signed off. The open items are:
   sign-off reads -44.5 ps (run 05). The cause is not yet traced.
 * One tie cell drives 40 buffers of constant outputs, and its net has slew
   over the limit on 747 pins at SS (run 05). Placement now gives each tie load
-  its own tie cell, which a routed run has yet to confirm.
+  a separate tie cell, which a routed run has yet to confirm.
 * Idle power is 18.5% of sustained against 15% (run 05). Of the 5.68 mW at
   idle, 5.12 mW is the clock tree above the clock gates.
 * The ECO stage has not yet produced a routed database (run 05).

@@ -1,21 +1,22 @@
 Maybole-DTC interface
 =====================
 
-This document gives what the depth cache, the memory crossbar and the render
-back end see at the ports of ``dtc``. The formats it refers to (beats,
-sectors, metadata codes, addresses and configuration packets) are those of the
+The ``dtc`` block has three neighbours: the depth cache on the west edge, the
+memory crossbar on the east edge, and the render back end, whose color write
+words pass through the block from south to north. The beat, sector, metadata
+code, address and configuration packet formats used here are those of the
 Maybole-DTC specification.
 
 Handshakes
 ----------
 
-Every channel but the pass-through is valid/ready. A transfer happens at a
-rising edge of ``clk`` where valid and ready are both high. The sender must
-hold valid and its payload until the transfer, and valid must not depend on
-ready. Ready may rise and fall at any time. Every port is registered inside
-the block, so an input is sampled into a register and an output comes from one.
-The only path from an input to an output is ``rst_n``, which forces the ready
-and valid outputs low through the reset synchronizer.
+All channels except the pass-through use a valid/ready handshake. A transfer
+happens at a rising edge of ``clk`` where valid and ready are both high. The
+sender must hold valid and its payload until the transfer, and valid must not
+depend on ready. Ready may rise and fall at any time. All ports are registered
+inside the block. Each input is sampled into a register and each output comes
+from one. The only path from an input to an output is ``rst_n``, which forces
+the ready and valid outputs low through the reset synchronizer.
 
 Ports
 -----
@@ -80,7 +81,7 @@ South and north
 =================  ===  =====  ==================================================
 port               dir  width  meaning
 =================  ===  =====  ==================================================
-``clk``            in   1      core clock, 1.0 GHz; 200 MHz in scan shift
+``clk``            in   1      core clock, 1.0 GHz, or 200 MHz in scan shift
 ``rst_n``          in   1      reset, active low, asserted asynchronously
 ``scan_en``        in   1      scan shift enable, 0 in functional mode
 ``scan_in``        in   16     scan chain inputs
@@ -100,7 +101,7 @@ Eviction channel
 
 A tile is four beats with ``dc_evict_config`` low and beat indices 0, 1, 2, 3
 in that order. The tile number is read on beat 0. Intake expects beat 0 after
-reset and after every complete tile or packet.
+reset and after each complete tile or packet.
 
 * A beat whose index is not the one expected is accepted and dropped together
   with any partial tile, and intake then waits for a beat 0. A beat 0 always
@@ -144,8 +145,8 @@ Requirements on the crossbar
   This holds across the write and read channels, and across the metadata
   write and read channels.
 * ``rst_n`` resets the crossbar's port logic for this block. The crossbar
-  discards every data and metadata return for a read that it accepted before
-  the reset, however late memory answers it.
+  discards all data and metadata returns for reads that it accepted before
+  the reset, however late memory answers them.
 
 Requirements on the depth cache
 -------------------------------
@@ -153,14 +154,14 @@ Requirements on the depth cache
 * ``dc_fill_ready`` must not wait for ``dc_evict_ready``.
 * After a reset the data and metadata bases are 0, so a surface base packet
   must come before the first tile or fill of a surface.
-* A whole surface is cleared in this order: a clear value packet, a wait for
-  ``dc_idle``, then the surface's metadata lines are zeroed in memory, and no
-  tile or fill of the surface is sent until that is done. The flush leaves
-  every line invalid, so the zeroed lines are read afresh.
+* A whole surface is cleared by a clear value packet and a wait for
+  ``dc_idle``, after which the surface's metadata lines are zeroed in memory.
+  No tile or fill of the surface is sent until that is done. The flush leaves
+  all lines invalid, so the zeroed lines are read afresh.
 * The clear value is changed only together with a clear of the whole surface,
   because every tile recorded as clear reads back as the current clear value.
 * Before a reset that must keep memory consistent, the depth cache sends a
-  surface base packet (repeating the current base is enough), and waits for
+  surface base packet (repeating the current base is enough) and waits for
   ``dc_idle`` to be high. ``dc_idle`` is low in the cycle after every accepted
   eviction beat, packet or fill request, so the first sample that counts is
   taken at the second edge after the last transfer.
@@ -178,8 +179,8 @@ fill accepted after the last beat of an eviction of the     the fill returns tha
 same tile, same configuration
 fill accepted before or in the same cycle as the last       the order is free: the tile before the eviction or the
 beat of an eviction of the same tile                        eviction's tile, never a mix
-two evictions of one tile                                   memory and metadata end with the second; a fill after
-                                                            the second's last beat returns the second
+two evictions of one tile                                   memory and metadata end with the second, and a fill
+                                                            after the second's last beat returns the second
 eviction of a tile while a fill of it is reading            the eviction's sector writes wait until the fill's last
                                                             read returns
 configuration packet, then a fill                           the fill uses the new configuration
@@ -187,17 +188,17 @@ fill, then a configuration packet                           the fill uses the ol
                                                             value and data base, however late it is decoded
 fill and packet in the same cycle                           the fill is ordered first
 fill of surface A queued, packet for B, eviction of the     the fill returns surface A's tile and the eviction
-same tile number in B                                       proceeds; neither waits for the other
-surface base or clear value packet                          every dirty metadata line is written back and every line
-                                                            invalidated, after the outstanding line read returns
-two lookups or updates on one metadata line                 applied in order; a fill sees every update accepted
+same tile number in B                                       proceeds, and neither waits for the other
+surface base or clear value packet                          after the outstanding line read returns, all dirty
+                                                            metadata lines are written back and all lines invalidated
+two lookups or updates on one metadata line                 applied in order, and a fill sees all updates accepted
                                                             before its hazard check
 miss with a dirty victim                                    the victim is written back before the missing line is read
 line write-back, then a read of that line                   the crossbar returns the written line
-reset in mid-traffic                                        staged tiles, queued fills and dirty lines are dropped;
-                                                            no transfer completes while the block is in reset; a tile
-                                                            whose sectors were partly written reads back undefined
-                                                            data until it is evicted again
+reset in mid-traffic                                        staged tiles, queued fills and dirty lines are dropped,
+                                                            and no transfer completes while the block is in reset.
+                                                            A tile whose sectors were partly written reads back
+                                                            undefined data until it is evicted again
 access in the first cycle after the sweep                   accepted normally
 =========================================================  ==========================================================
 
@@ -205,7 +206,7 @@ Reset
 -----
 
 ``rst_n`` must stay low for at least 4 cycles of a running ``clk``. While it is
-low, and until the 256-cycle tag sweep after it ends, every ready and valid
-output on the west and east edges is low and ``dc_idle`` is low. The
+low, and until the 256-cycle tag sweep after it ends, all ready and valid
+outputs on the west and east edges are low, and so is ``dc_idle``. The
 pass-through is not reset. Words on ``pt_in`` keep arriving on ``pt_out``
 exactly two cycles later through a reset.

@@ -1,9 +1,9 @@
 Run 01: first synthesis and placement
 =====================================
 
-The first full synthesis and placement of the design, at commit f51fa00 for
-the RTL and the first versions of the flow scripts. It decided the value of
-``LANES`` and the list of RTL timing fixes.
+This was the first full synthesis and placement of the design, with the RTL
+at commit f51fa00 and the first versions of the flow scripts. It decided the
+value of ``LANES`` and the list of RTL timing fixes.
 
 Cell count
 ----------
@@ -60,4 +60,4 @@ Fixes that followed
   advances it, the hazard compare result is registered, and the fill decoder
   gets one more stage (in progress at the time of this record).
 
-Not checked in this run: hold, clock tree, routing.
+Hold, the clock tree and routing were not checked in this run.

@@ -24,7 +24,7 @@ SS hold WNS after repair               -89.4 ps  -48.3 ps
 FF hold WNS after repair               -53.1 ps  -36.2 ps
 =====================================  ========  =======
 
-Each SRAM gets its own BUFx12 on the ungated tree because of its 25 fF
+Each SRAM gets a separate BUFx12 on the ungated tree because of its 25 fF
 clock pin, and the SRAMs are clocked 29 to 46 ps ahead of the flops' mean at
 SS. The slowest clock pin slew was 58 ps at SS, under the 60 ps limit.
 

@@ -2,8 +2,8 @@ Run 03: CI's flow on a clean clone
 ==================================
 
 CI's test command ran on a clean clone of main at 9ba48d0, with an empty
-HOME, on a machine shared with other runs. It took 25 minutes: the model
-self-test, ``signoff run --only lock,design,bench,mutants`` (all four
+HOME, on a machine shared with other runs. It took 25 minutes and ran the
+model self-test, ``signoff run --only lock,design,bench,mutants`` (all four
 passed, mutants in 166 s), the flow to detailed placement, the floorplan
 check and its failure test, and ``signoff run --early`` (lock, placement
 taps, exceptions, constrained and sdc passed).

@@ -18,10 +18,10 @@ wires over macros            at most 47.3% of a macro's M6 tracks
 scan                         16 chains of 1,093 to 1,094 flops
 ===========================  ================================
 
-Setup at SS after detailed placement, ideal clocks: WNS -53.1 ps, TNS
--5.5 ns. Every violating endpoint is a write data pin of the first fill
-staging macro, which stands in the south-west corner, a die width away from
-the return registers at the east edge::
+After detailed placement, setup at SS with ideal clocks has a WNS of
+-53.1 ps and a TNS of -5.5 ns. All violating endpoints are write data pins
+of the first fill staging macro, which is placed in the south-west corner, a
+die width away from the return registers at the east edge::
 
    u_fill_staging.g_macro[0].u_sram.u_macro/wd_in[70]  920.00  973.08  -53.08 (VIOLATED)
    u_fill_staging.g_macro[0].u_sram.u_macro/wd_in[68]  920.00  972.76  -52.76 (VIOLATED)
@@ -50,7 +50,7 @@ Repair took 1,059 s and left 108,271 cells, 24,197 um2 (58%), of which 339
    Total  31.06%   0 / 0 / 0
 
 The worst hold paths are scan links into ``u_evict_intake.write_index`` SI
-pins between clock gate groups, which the hold repair did not close; the
+pins between clock gate groups, which the hold repair did not close. The
 scan stitch does not yet order chains by clock group. The worst setup path
 at global route ends at ``u_evict_intake.dc_evict_ready_reg``.
 
@@ -69,8 +69,8 @@ M2 and M3, over 959,739 um of wire and 1,126,294 vias::
    Metal Spacing  712    845    594   218
 
 The second pass had brought the count down to 20,650 at 30% of its work
-after 13 minutes, and was stopped there to end the session; at that pace
-each pass takes about 40 minutes on 8 threads, so a full route takes
+after 13 minutes, and was stopped there to end the session. At that pace
+each pass takes about 40 minutes on 8 threads, and a full route takes
 several hours. The M2 end-of-line and pin access markers lead, so the next
 attempt should give M2 more room (a higher global-route adjustment on M2,
 cell padding at legalization) before routing again.
@@ -78,6 +78,6 @@ cell padding at legalization) before routing again.
 Not run: the rest of detailed routing, fill, GDS, extraction, views and the
 whole sign-off run.
 
-CI's test command on a clean clone of ef30552 (the same RTL) repeated this
-placement exactly, 84,970 placed cells and WNS -53.08 ps, and passed in 21
+CI's test command on a clean clone of ef30552 (the same RTL) gave the same
+placement figures (84,970 placed cells, WNS -53.08 ps) and passed in 21
 minutes.

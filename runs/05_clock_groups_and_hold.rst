@@ -1,5 +1,5 @@
 Run 05: clock groups, hold delay cells and the first routed layout
-=================================================================
+==================================================================
 
 The RTL is that of run 04 (commit 1d6818f). The run started from run 04's
 global placement and changed the back end in four places, each taken from
@@ -24,14 +24,14 @@ tree. Its group's chain stood at the leaf buffer's input, so the groups
 below were delayed twice. A leaf group's chain now hangs on the leaf net
 and drives only that group's flops.
 
-================================  ==================  ==================
-clock arrival at the flops        run 04              run 05
-================================  ==================  ==================
-delay buffers in group chains     1,071               661
+================================  ====================  ====================
+clock arrival at the flops        run 04                run 05
+================================  ====================  ====================
+delay buffers in group chains     1,071                 661
 SS: 10th / 50th / 90th pct, max   526 / 542 / 560, 707  502 / 517 / 535, 587
 FF: 10th / 50th / 90th pct, max   309 / 320 / 330, 415  296 / 305 / 316, 344
-hold WNS at SS before repair      -198.2 ps           -102.9 ps
-================================  ==================  ==================
+hold WNS at SS before repair      -198.2 ps             -102.9 ps
+================================  ====================  ====================
 
 Hold repair
 -----------
@@ -52,7 +52,7 @@ database closed the remaining 5,439 endpoints, and the full repair of run
 Legalization and global routing
 -------------------------------
 
-Every legalization now keeps one free site right of each cell, because
+Legalization now keeps one free site to the right of each cell, because
 two thirds of run 04's 28,003 markers after its first detailed pass were
 on M2, where neighbouring cells' M1 pins compete for access vias. Setup is
 also repaired on the global-route estimates, which read up to 75 ps worse
@@ -90,7 +90,7 @@ markers against run 04's 28,003), but the passes after it converged::
 
 The routed design has 957,607 um of wire and 1,077,858 vias. The first
 fill attempt stopped with ``DPL-0050 No fillers found for RVTN``, because
-the tap cells are RVT; the fill stage now lists the fillers of all three
+the tap cells are RVT. The fill stage now lists the fillers of all three
 threshold voltages.
 
 GDS and the first whole sign-off run
@@ -98,13 +98,13 @@ GDS and the first whole sign-off run
 
 The first GDS was streamed with only the technology LEF that the
 platform's .lyt names. The reader then made empty cells for the masters,
-and every mirrored instance landed one row height below its place, so
+and all mirrored instances landed one row height below their places, so
 sign-off's LVS failed::
 
    fail gds/cells: 669520 cells differ between the GDS and the database:
    _073720_ (INVx1_ASAP7_75t_L) is not at its place in the GDS, ...
 
-The GDS is now a stage of its own (``flow/stream.py``), which reads the
+The GDS is now a separate stage (``flow/stream.py``), which reads the
 cell and macro LEFs too and looks up the first 2,000 cells of the DEF at
 their places in the GDS. With the cell LEFs left out it fails with
 ``STREAM ERROR FILLER_ASAP7_75t_SL placed FS at (56592, 29430) is not there
@@ -113,23 +113,24 @@ in the GDS``.
 The whole sign-off run on the streamed GDS (``signoff run signoff/dtc.toml
 -j 6 --record``, 36 minutes) ended ``SIGNOFF FAIL``. Most failures were open
 items that had been listed before the layout existed and now pass
-(routing, parasitics, drc, lvs, ir, power, gatesim, rtl, clocks); those
-rows were taken out of ``signoff/pending``. What fails on the layout:
+(routing, parasitics, drc, lvs, ir, power, gatesim, rtl, clocks). Those
+rows were taken out of ``signoff/pending``. The checks that fail on the
+layout are:
 
 =============  ==========================================================
 check          result
 =============  ==========================================================
 slack          setup -55.6 ps at SS in ``func`` (126 endpoints, TNS
-               -1.745 ns); hold -44.5 ps at SS, -35.7 at TT, -33.3 at FF
-               in both modes (510 endpoints at FF, TNS -3.178 ns)
+               -1.745 ns), and hold -44.5 ps at SS, -35.7 at TT, -33.3 at
+               FF in both modes (510 endpoints at FF, TNS -3.178 ns)
 electrical     slew up to 1.738 ns on 747 pins at SS, all behind one
                TIELOx1 that drives 40 buffers of constant outputs
-goals          75,106 logic cells against the requirements' 75,000
+goals          75,106 logic cells against the goal of 75,000 then set
 =============  ==========================================================
 
 The worst setup paths run from ``u_plane_fit.trial_valid`` and
 ``trial_step`` to the anchor depth and section selectors. The worst hold
-paths start at input ports: ``dc_evict_config`` reaches
+paths start at input ports. For example, ``dc_evict_config`` reaches
 ``u_evict_intake.in_config_reg``, whose clock passes the intake's input
 gate and arrives at 538.6 ps, 96 ps after the register that the port
 budget refers to.
@@ -139,49 +140,65 @@ same layout (``signoff run signoff/dtc.toml -j 6``, 41 minutes) ended::
 
    SIGNOFF OPEN dtc (not signed off): 26 passed; open: slack, electrical, goals
 
-Figures of the run: IR drop 1.98% (13.9 mV), power 63.36 mW with the
-SRAMs' typical view (estimate), 0 DRC markers beyond the stock ones
-(31,875 stock), clock skew 133.6 ps and port skew 44.3 ps at SS, clock pin
-slew 52.7 ps. Equivalence, the RTL match, gate-level runs on both
-netlists, coverage (99.8% of lines, 99.3% of branches) and mutants (86.7%
-and 100%) pass.
+=====================  ==================================================
+figure                 value
+=====================  ==================================================
+IR drop                1.98% (13.9 mV)
+power                  63.36 mW with the SRAMs' typical view (estimate)
+DRC markers            0 beyond the stock ones (31,875 stock)
+clock skew at SS       133.6 ps
+port skew at SS        44.3 ps
+clock pin slew         52.7 ps
+=====================  ==================================================
 
-Own checks on the final database
---------------------------------
+Equivalence, the RTL match, gate-level runs on both netlists, coverage
+(99.8% of lines, 99.3% of branches) and mutants (86.7% and 100%) pass.
 
-``make checks`` passes scan shift through all 16 chains (1,262 cycles),
-the four-state reset run, clock gating (98.19%), SLVT (0.45%), utilization
-(58.5% of the core with taps and macros, outline as planned) and clock
-slew (the SDC sets no clock-path limit). Power at TT with extracted
-parasitics, standard cells only::
+Block checks on the final database
+----------------------------------
+
+``make checks`` passes the following on the final database:
+
+==============  ==========================================================
+check           result
+==============  ==========================================================
+scan shift      all 16 chains (1,262 cycles)
+reset           four-state reset run
+clock gating    98.19%
+SLVT            0.45%
+utilization     58.5% of the core with taps and macros, outline as planned
+clock slew      passes (the SDC sets no clock-path limit)
+==============  ==========================================================
+
+Power at TT with extracted parasitics, standard cells only::
 
    POWER sustained     2409-2921    100.0%   512   192    30.620  100.0%
    POWER idle           335-847     100.0%     0     0     5.678   18.5%  FAIL at most 15%
    POWER fill          1273-1785    100.0%   128     0     8.105   26.5%  PASS at most 40%
 
 Idle misses its bound. Of the 5.68 mW at idle, the power report puts
-5.12 mW in the clock group: the tree above the gates keeps toggling, and it
-holds 3,009 BUFx12 besides 661 group delay buffers.
+5.12 mW in the clock group. The tree above the gates keeps toggling, and it
+contains 3,009 BUFx12 besides 661 group delay buffers.
 
 Not run or not done
 -------------------
 
-The ECO stage has not yet produced a routed database (see the README for
-the trial). The timing, Liberty and abstract views were written before the
+The ECO stage has not yet produced a routed database (see ECO trial
+below). The timing, Liberty and abstract views were written before the
 stream fix, from the same final database and parasitics, which the fix
-does not touch; the views' GDS was copied again after it.
+does not touch. The GDS in the views was copied again after the fix.
 
 ECO trial
 ---------
 
-The ECO stage ran on a copy of run 05's routed database. Its first three
-attempts stopped in setup repair on extracted parasitics: twice with
-signal 11 after about 20 iterations (with and without buffering), once on
-a move name that this OpenROAD does not know. With threshold swaps and
-sizing only, setup repair reached +0.2 ps and hold repair inserted 152
-delay cells to -3.9 ps, in the flow's two-corner session. The next
+The ECO stage ran on a copy of run 05's routed database. The first three
+attempts stopped in setup repair on extracted parasitics, twice with
+signal 11 after about 20 iterations (with and without buffering) and once
+on a move name that this OpenROAD version does not know. With threshold
+swaps and sizing only, setup repair reached +0.2 ps and hold repair
+inserted 152 delay cells to -3.9 ps, in the flow's two-corner session. The next
 attempt stopped in legalization, because resized cells stayed locked and
-overlapped their neighbours (``DPL-0033``); resized cells are now
+overlapped their neighbours (``DPL-0033``). Resized cells are now
 unlocked. The fifth attempt re-routed 532 nets, and its detailed routing
 was killed by the kernel at 34 GB while the second sign-off run and a CI
 trial shared the machine::
@@ -190,8 +207,9 @@ trial shared the machine::
 
 The two-corner session reads the worst hold path, ``dc_evict_config`` to
 ``u_evict_intake.in_config_reg``, at -12.1 ps at SS, while sign-off and the
-flow's own one-corner timing read -44.5 ps. The required time is the same
-(551.1 ps); the data arrives at 539.0 ps in one and 506.6 ps in the other,
-and it starts from the input delay that the SDC derives from a register's
-clock arrival. That derivation was not traced further. Until it is, hold
-repair in the repair and ECO stages should run one corner at a time.
+flow's one-corner timing read -44.5 ps. The required time is 551.1 ps in
+each. The data arrives at 539.0 ps in the two-corner session and at
+506.6 ps in the others, starting from the input delay that the SDC derives
+from a register's clock arrival. That derivation was not traced further.
+Until it is, hold repair in the repair and ECO stages should run one corner
+at a time.

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every run of the flow that reached a stage worth recording. Timing is at SS
-with the ``func`` SDC (5% derates, 30 ps setup uncertainty); before the clock
-tree it uses ideal clocks and placement parasitics. Area is the standard
-cell and macro area that ``report_design_area`` gives, with its utilization
-of the core.
+The table below holds the runs of the flow that reached a stage worth
+recording. Timing is at SS with the ``func`` SDC (5% derates, 30 ps setup
+uncertainty). Before the clock tree it uses ideal clocks and placement
+parasitics. Area is the standard cell and macro area that
+``report_design_area`` gives, with its utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +78,12 @@ of the core.
      - detailed routing, stopped in pass 3
      - -51.6 after repair, +0.2 at global route
      - 0.0 at global route
-     - +14.5 SS, +14.2 FF, +16.9 TT after repair; -14.4 SS at global route
+     - +14.5 SS, +14.2 FF, +16.9 TT after repair, -14.4 SS at global route
      - 0 at global route
      - 2,002 after pass 2
      - 23,456 (57%) at global route
 
-Records: ``01_first_placement.rst``, ``02_first_back_end.rst``,
+The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
 ``05_clock_groups_and_hold.rst`` (runs 05a and 05),
 ``06_tree_scan_order_and_corners.rst``.
