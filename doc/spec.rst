@@ -508,31 +508,35 @@ of it and fill only at or below 40%. ``make check-power`` makes all three
 from the final database:
 
 #. The netlist is written from the database and simulated by Verilator with
-   the power bench (``scripts/power_tb.sv``) at 1.0 GHz with ``scan_en`` at 0.
-#. The bench dumps the switching of the whole block to a VCD over a window
-   that opens after a warm-up and lasts 512 cycles.
+   the testbench (``tb/dtc_tb.sv``) at 1.0 GHz with ``scan_en`` at 0. Each
+   workload is a test of the bench (``power_sustained``, ``power_idle`` and
+   ``power_fill``), which checks the block as every other test does.
+#. The build defines ``DTC_POWER_DUMP``, so the test dumps the switching of
+   ``dtc_tb.dut`` to a VCD. The window opens at a falling edge after a
+   warm-up and lasts 512 cycles, and the VCD is cut at its end.
 #. OpenROAD reads the TT Liberty (LVT, SLVT and the RVT buffers), the
    ``func`` SDC with the propagated clock, the extracted parasitics of the
    final database and the VCD, and reports power by group.
 #. The figure is the sum of the sequential, combinational and clock groups.
    The macro group is left out.
 
-A run fails unless the VCD annotates at least 95% of the pins, and unless its
-window holds the traffic that its workload implies (write and fill beats in
-sustained, none in idle, fill beats only in fill). On a database other than
-the final one the parasitics are estimated from placement, and the figures
-are then marked as estimates.
+A run fails when the bench reports a failure, when the VCD annotates less
+than 95% of the pins, or when its window lacks the traffic that its workload
+implies (write and fill beats in sustained, none in idle, fill beats only in
+fill). On a database other than the final one the parasitics are estimated
+from placement, and the figures are then marked as estimates.
 
-Every run holds ``rst_n`` low for 4 cycles and waits until the block has
-been idle for 4 cycles after the tag sweep. The bench's crossbar keeps every
-ready high, returns both beats of a sector read in order 24 cycles after the
-read and a metadata line 8 cycles after its read, and ``dc_fill_ready`` is
-always high. Sustained and fill first prepare the fills: a surface base
-packet (data base ``0x1000_0000``, metadata base ``0x0100_0000``), then 64
-tiles on one plane each (tiles ``0x800`` to ``0x83F``) that compress to one
-sector, and a wait until the block is idle, so that their metadata lines are
-resident. The warm-up counts from the end of that wait, or from the end of the
-sweep for idle.
+Every test starts with the bench's reset (``rst_n`` low for 6 cycles) and
+waits for the tag sweep. The crossbar model keeps every ready high, returns
+both beats of a sector read in order 24 cycles after the read and a metadata
+line 8 cycles after its read, and ``dc_fill_ready`` is always high.
+``pt_in_data`` changes only in cycles in which ``pt_in_valid`` is high.
+Sustained and fill first prepare the fills: a surface base packet (data base
+``0x1000_0000``, metadata base ``0x0100_0000``), then 64 tiles on one plane
+each (tiles ``0x800`` to ``0x83F``), and a wait until the block is idle, so
+that their metadata lines are resident. The bench fails the run if any of
+these tiles is stored raw. The warm-up counts from the end of that wait, or
+from the end of the sweep for idle.
 
 =========  =======  ===============================================================
 workload   warm-up  traffic
@@ -546,9 +550,19 @@ fill       64       one fill request every 16 cycles, no evictions, ``pt_in_vali
                     low
 =========  =======  ===============================================================
 
+After the window the test stops its traffic, waits until the block is idle,
+repeats the base packet and compares memory with the bench's copy of every
+tile. Idle prepares the fill tiles only at this point and reads 16 of them
+back, so that its run checks fills as well. The plusargs ``+warmup=N``,
+``+window=N`` and ``+vcd=FILE`` change the defaults. The test prints its
+window in picoseconds and the fill and write beats that the block transferred
+in it.
+
 Sustained needs the 1,200 cycles of warm-up to fill the 64 staging slots
 before the eviction rate settles. The figures below are from the final
-database with extracted parasitics (run 05):
+database with extracted parasitics (run 05). That run took its activity from
+a separate stimulus bench with the same traffic and did not check the
+block's function:
 
 =========  ==================  ===========  ==========  ===========  ========  ========
 workload   window ns           annotated    fill beats  write beats  mW        share

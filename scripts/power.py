@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as nl
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-BENCH = os.path.join(ROOT, "scripts", "power_tb.sv")
+BENCH = [os.path.join(ROOT, path) for path in ("rtl/dtc_pkg.sv", "tb/dtc_tb_pkg.sv", "tb/crossbar_model.sv", "tb/dtc_tb.sv")]
 TIMEOUT = 1200
 
 # Each workload starts its window after the warmup, counted from the end of
@@ -22,6 +22,12 @@ WORKLOADS = [
     ("idle", 64, 512),
     ("fill", 64, 512),
 ]
+
+# The bench's own signals stay out of the VCD.
+TRACE_CONFIG = """`verilator_config
+tracing_off -scope "dtc_tb" -levels 1
+tracing_off -scope "dtc_tb.crossbar"
+"""
 
 
 def run(command, what, log, environment=None):
@@ -39,17 +45,34 @@ def run(command, what, log, environment=None):
 
 
 def build_simulation(netlist_path, work):
-    binary = os.path.join(work, "obj", "Vpower_tb")
-    inputs = [netlist_path, BENCH, os.path.join(ROOT, "scripts", "netlist.py")]
+    binary = os.path.join(work, "obj", "Vdtc_tb")
+    config = os.path.join(work, "trace.vlt")
+    written = open(config).read() if os.path.isfile(config) else None
+    if written != TRACE_CONFIG:
+        with open(config, "w") as handle:
+            handle.write(TRACE_CONFIG)
+    inputs = [netlist_path, config, os.path.join(ROOT, "scripts", "netlist.py")] + BENCH
     if os.path.isfile(binary) and all(os.path.getmtime(binary) > os.path.getmtime(path) for path in inputs):
         return binary
     netlist = nl.read_netlist(netlist_path)
     models, _ = nl.build_models(netlist, os.path.join(work, "models"), hold_output=True)
     shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
-    run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "3",
-         "--top-module", "power_tb", "-Mdir", os.path.join(work, "obj"), BENCH, netlist_path] + models,
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace", "--trace-underscore", "-Wno-fatal",
+         "-Wno-lint", "-Wno-style", "-j", "3", "+define+DTC_POWER_DUMP", "--top-module", "dtc_tb",
+         "-Mdir", os.path.join(work, "obj"), config, netlist_path] + models + BENCH,
         "the Verilator build", os.path.join(work, "build.log"))
     return binary
+
+
+# Verilator ignores $dumpoff and keeps writing through the drain, so the VCD
+# is cut after the last change at or before the window's end.
+def cut_vcd(path, end):
+    with open(path, "rb") as source, open(f"{path}.cut", "wb") as target:
+        for line in source:
+            if line.startswith(b"#") and int(line[1:]) > end:
+                break
+            target.write(line)
+    os.replace(f"{path}.cut", path)
 
 
 def main():
@@ -74,6 +97,9 @@ def main():
         work = os.path.join(arguments.work, os.path.basename(database).replace(".odb", ""))
         os.makedirs(work, exist_ok=True)
         print(f"POWER database {database}")
+        # The netlist is written into the work folder, so that a copy of a
+        # database elsewhere does not replace the shared one in build/checks.
+        nl.CHECKS = work
         netlist_path = nl.netlist_from_database(database)
         binary = build_simulation(netlist_path, work)
         print(f"POWER netlist {netlist_path}, simulation built after {time.time() - started:.0f} s")
@@ -82,20 +108,27 @@ def main():
         results = {}
         for workload, warmup, window in WORKLOADS:
             vcd = os.path.join(work, f"{workload}.vcd")
-            output = run([binary, f"+workload={workload}", f"+vcd={vcd}", f"+warmup={warmup}", f"+window={window}"],
-                         f"the {workload} simulation", os.path.join(work, f"{workload}_sim.log"))
-            if "POWER FAIL" in output:
-                raise nl.CheckError(f"the {workload} simulation failed: {output.strip().splitlines()[-1]}")
-            opened = re.search(r"POWER window \S+ from (\d+) ps", output)
-            closed = re.search(r"POWER done \S+ at (\d+) ps, (\d+) fill beats and (\d+) write beats", output)
-            if not opened or not closed:
-                raise nl.CheckError(f"the {workload} simulation did not report its window")
+            log = os.path.join(work, f"{workload}_sim.log")
+            if os.path.isfile(vcd):
+                os.remove(vcd)
+            output = run([binary, f"+test=power_{workload}", f"+vcd={vcd}", f"+warmup={warmup}", f"+window={window}"],
+                         f"the {workload} simulation", log)
+            verdicts = re.findall(r"^BENCH (PASS|FAIL)", output, re.M)
+            if "FAIL" in verdicts or verdicts[-1:] != ["PASS"]:
+                failure = re.search(r"^BENCH FAIL.*$", output, re.M)
+                raise nl.CheckError(f"the bench failed power_{workload}, see {log}: "
+                                    f"{failure.group(0) if failure else 'no BENCH PASS'}")
+            opened = re.search(r"^POWER window \S+ from (\d+) ps", output, re.M)
+            closed = re.search(r"^POWER done \S+ at (\d+) ps, (\d+) fill beats and (\d+) write beats", output, re.M)
+            if not opened or not closed or not os.path.isfile(vcd):
+                raise nl.CheckError(f"the {workload} simulation did not report its window or write {vcd}")
+            cut_vcd(vcd, int(closed.group(1)))
             fill_beats, write_beats = int(closed.group(2)), int(closed.group(3))
             expected = {"sustained": fill_beats > 0 and write_beats > 0, "idle": fill_beats == 0 and write_beats == 0,
                         "fill": fill_beats > 0 and write_beats == 0}
             if not expected[workload]:
                 raise nl.CheckError(f"the {workload} window has {fill_beats} fill beats and {write_beats} write beats")
-            environment = dict(os.environ, POWER_DB=database, POWER_VCD=vcd, POWER_SCOPE="power_tb/dut",
+            environment = dict(os.environ, POWER_DB=database, POWER_VCD=vcd, POWER_SCOPE="dtc_tb/dut",
                                POWER_SPEF=spef or "", THREADS="3", PLATFORM_DIR=nl.PLATFORM,
                                BUILD_DIR=os.path.dirname(database))
             report = run(["openroad", "-no_init", "-exit", "-threads", "3", os.path.join(ROOT, "scripts", "power.tcl")],

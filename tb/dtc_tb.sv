@@ -215,6 +215,7 @@ module dtc_tb;
   int fill_ready_percent = 100;
   bit fill_ready_hold = 0;                    // dc_fill_ready held low
   int pt_valid_percent = 100;
+  bit pt_hold_idle_data = 0;                  // pt_in_data changes only with pt_in_valid
 
   // CONFIGURATION EPOCHS
   // An epoch starts at every accepted packet and at every reset, and records the configuration
@@ -640,8 +641,10 @@ module dtc_tb;
       pt_checks++;
     end
     pt_in_valid = chance(pt_valid_percent);
-    for (int word = 0; word < 17; word++) begin
-      pt_in_data[32*word +: 32] = random_next(random_state);
+    if (pt_in_valid || !pt_hold_idle_data) begin
+      for (int word = 0; word < 17; word++) begin
+        pt_in_data[32*word +: 32] = random_next(random_state);
+      end
     end
     pt_valid_history[int'(cycle % 4)] = pt_in_valid;
     pt_data_history[int'(cycle % 4)] = pt_in_data;
@@ -2226,6 +2229,108 @@ module dtc_tb;
     wait_quiet(40000, "random resets pool fills");
   endtask
 
+  // POWER TESTS
+  // The window is counted in falling edges, so it holds exactly its number of rising edges. Only a
+  // build with DTC_POWER_DUMP writes the VCD.
+  longint power_start_ps = -1;
+  longint power_end_ps = -1;
+  int     power_fill_beats = 0;
+  int     power_write_beats = 0;
+
+  always @(posedge clk) begin
+    if (longint'($realtime * 1000.0) > power_start_ps && longint'($realtime * 1000.0) <= power_end_ps) begin
+      power_fill_beats += int'(dc_fill_valid && dc_fill_ready);
+      power_write_beats += int'(mx_write_valid && mx_write_ready);
+    end
+  end
+
+  // One-plane tiles 800 to 83F for the fills, evicted before the window so that their lines are resident.
+  task automatic power_prepare();
+    send_base(DATA_A, META_A);
+    for (int index = 0; index < 64; index++) begin
+      send_tile(32'h800 + index, make_tile(1));
+    end
+    wait_quiet(20000, "power preparation");
+    for (int index = 0; index < 64; index++) begin
+      if (store_code[store_key(epoch, 32'h800 + index)] == CODE_RAW) begin
+        fail("power: a one-plane preparation tile did not compress");
+      end
+    end
+  endtask
+
+  task automatic test_power(string workload);
+    string vcd;
+    int    warmup;
+    int    window;
+    int    evicted;
+    int    filled;
+
+    if (!$value$plusargs("warmup=%d", warmup)) begin
+      warmup = (workload == "sustained") ? 1200 : 64;
+    end
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 512;
+    end
+    set_crossbar_fast(24);
+    crossbar.meta_latency = 8;
+    set_depth_cache(100, 100, 100);
+    pt_valid_percent = 0;
+    pt_hold_idle_data = 1;
+    if (workload != "idle") begin
+      power_prepare();
+    end
+
+    // warm-up and window
+    evicted = 0;
+    filled = 0;
+    for (int step = 0; step < warmup + window; step++) begin
+      if (step == warmup) begin
+        power_start_ps = longint'($realtime * 1000.0);
+        power_end_ps = power_start_ps + longint'(window * period_ns * 1000.0);
+`ifdef DTC_POWER_DUMP
+        if (!$value$plusargs("vcd=%s", vcd)) begin
+          vcd = "power.vcd";
+        end
+        $dumpfile(vcd);
+        $dumpvars(0, dut);
+`endif
+        $display("POWER window %s from %0d ps for %0d cycles", workload, power_start_ps, window);
+      end
+      if (workload == "sustained") begin
+        pt_valid_percent = 100;
+        if (evict_queue.size() < 8) begin
+          send_tile(32'h900 + evicted % 64, random_bits(random_state));
+          evicted++;
+        end
+        if (fill_queue.size() < 4) begin
+          request_fill(32'h800 + filled % 64);
+          filled++;
+        end
+      end else if (workload == "fill" && step % 16 == 0) begin
+        request_fill(32'h800 + filled % 64);
+        filled++;
+      end
+      @(negedge clk);
+    end
+`ifdef DTC_POWER_DUMP
+    $dumpflush;
+    $dumpoff;
+`endif
+    $display("POWER done %s at %0d ps, %0d fill beats and %0d write beats in the window", workload,
+             longint'($realtime * 1000.0), power_fill_beats, power_write_beats);
+
+    // drain and check
+    pt_valid_percent = 0;
+    if (workload == "idle") begin
+      power_prepare();
+      for (int index = 0; index < 16; index++) begin
+        request_fill(32'h800 + 4 * index);
+      end
+    end
+    wait_quiet(20000, "power drain");
+    flush_and_check($sformatf("power %s", workload));
+  endtask
+
   // MAIN
   initial begin
     @(posedge clk);
@@ -2245,6 +2350,9 @@ module dtc_tb;
       "reset_fill": test_reset_fill();
       "reset_mx": test_reset_mx();
       "reset_random": test_reset_random();
+      "power_sustained": test_power("sustained");
+      "power_idle": test_power("idle");
+      "power_fill": test_power("fill");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
