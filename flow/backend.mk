@@ -55,7 +55,10 @@ detail_route_inputs := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COM
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(call backend_stage,detail_route,,detail_route)
 
-# The ECO stage runs only with ECO=1, between detailed routing and fill.
+# ECO STAGE
+# Setup is repaired on the extracted routed layout between detailed routing
+# and fill. ECO=0 leaves the stage out.
+ECO ?= 1
 ifeq ($(ECO),1)
 ROUTED := 5_2_eco
 else
@@ -65,10 +68,7 @@ endif
 eco: $(BUILD)/5_2_eco.odb
 eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(TIMING) $(SDC)
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
-	$(call backend_stage,eco,ECO_STEP=SS,eco_SS)
-	$(call backend_stage,eco,ECO_STEP=FF,eco_FF)
-	$(call backend_stage,eco,ECO_STEP=TT,eco_TT)
-	$(call backend_stage,eco,ECO_STEP=route,eco_route)
+	$(call backend_stage,eco,,eco)
 
 fill: $(BUILD)/5_3_fill.odb
 fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
