@@ -56,8 +56,8 @@ $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(call backend_stage,detail_route,,detail_route)
 
 # ECO STAGE
-# Setup is repaired on the extracted routed layout between detailed routing
-# and fill. ECO=0 leaves the stage out.
+# Setup and hold are repaired on the extracted routed layout between
+# detailed routing and fill. ECO=0 leaves the stage out.
 ECO ?= 1
 ifeq ($(ECO),1)
 ROUTED := 5_2_eco
@@ -68,7 +68,9 @@ endif
 eco: $(BUILD)/5_2_eco.odb
 eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(TIMING) $(SDC)
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
-	$(call backend_stage,eco,,eco)
+	$(call backend_stage,eco,ECO_STEP=setup,eco_setup)
+	$(call backend_stage,eco,ECO_STEP=hold,eco_hold)
+	$(call backend_stage,eco,ECO_STEP=check,eco_check)
 
 fill: $(BUILD)/5_3_fill.odb
 fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)
