@@ -71,6 +71,7 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
 	$(call backend_stage,eco,ECO_STEP=setup,eco_setup)
 	$(call backend_stage,eco,ECO_STEP=hold,eco_hold)
 	$(call backend_stage,eco,ECO_STEP=check,eco_check)
+	$(call backend_stage,eco,ECO_STEP=apply,eco_apply)
 
 fill: $(BUILD)/5_3_fill.odb
 fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)

@@ -8,13 +8,48 @@ source [file join [file dirname [info script]] timing.tcl]
 # touched rerouted the whole block and stood at 1.48 million markers and
 # 40 GB after 14 minutes.
 set step $::env(ECO_STEP)
-set stages {setup {5_2_detail_route 5_2_eco_setup SS} hold {5_2_eco_setup 5_2_eco_hold FF} check {5_2_eco_hold 5_2_eco SS}}
-lassign [dict get $stages $step] input output corner
-read_db $build/$input.odb
+set stages {setup {5_2_detail_route 5_2_eco_setup SS} hold {5_2_eco_setup 5_2_eco_hold FF} check {5_2_eco_hold 5_2_eco_check SS}}
 file mkdir $build/reports
 set spef $build/5_2_eco_input.spef
 set swap_file $build/reports/5_2_eco_hold_swaps.txt
 set placement_file $build/5_2_eco_placement.txt
+set change_file $build/reports/5_2_eco_swaps.txt
+
+# SWAPS ON THE ROUTED DATABASE
+# The incremental global route drops the wires of every net on a swapped
+# cell (147 nets in run 06), so the timing sessions only choose the swaps.
+# This session makes them on the routed database by swapping masters, which
+# keeps every wire, since the pins are the same.
+if {$step eq "apply"} {
+  read_db $build/5_2_detail_route.odb
+  set handle [open $change_file]
+  set changes [split [string trim [read $handle]] \n]
+  close $handle
+  foreach change $changes {
+    lassign $change name master
+    set inst [[block] findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL" || ![$inst swapMaster $new]} {
+      stop "the swap of $name to $master failed"
+    }
+  }
+  set unrouted 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    stop "$unrouted nets have no wires after the swaps"
+  }
+  puts "ECO [llength $changes] swaps made, every net keeps its wires"
+  write_stage 5_2_eco
+  exit
+}
+
+lassign [dict get $stages $step] input output corner
+read_db $build/$input.odb
 
 proc cell_places {} {
   set cells [dict create]
@@ -173,6 +208,7 @@ if {$step eq "check"} {
   set before [read $handle]
   close $handle
   set swapped 0
+  set handle [open $change_file w]
   dict for {name place} [cell_places] {
     if {![dict exists $before $name]} {
       stop "the ECO added $name"
@@ -183,8 +219,10 @@ if {$step eq "check"} {
     if {$location ne $new_location || [regsub {_ASAP7_75t_\w+$} $master {}] ne [regsub {_ASAP7_75t_\w+$} $new_master {}]} {
       stop "the ECO changed $name from $master to $new_master at $new_location"
     }
+    puts $handle "$name $new_master"
     incr swapped
   }
+  close $handle
   if {[dict size $before] != [llength [[block] getInsts]]} {
     stop "the ECO removed cells"
   }
