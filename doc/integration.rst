@@ -8,7 +8,7 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked (run 05) come from the routed database of run 05 and will
+Figures marked (run 06) come from the routed database of run 06 and will
 change with the next closed run. Everything else follows from the scripts
 and the frozen outline.
 
@@ -98,8 +98,8 @@ M8     1.6         10.8      mesh, each pair over an M6 pair
 M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
-Static IR drop inside the block is 1.98% (13.9 mV) with the supply fed at the
-M9 pins (run 05), against a limit of 2% a rail. The drop in the chip grid up
+Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.3 mV)
+with the supply fed at the M9 pins (run 06), against a limit of 2% a rail. The drop in the chip grid up
 to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
@@ -116,24 +116,25 @@ is no other clock. The functional mode runs at 1.0 GHz and scan shift at
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
-(run 05):
+(run 06):
 
 ======  ====================  ====================  ============  ======================
 corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs ahead of mean ps
 ======  ====================  ====================  ============  ======================
-SS      437.9 to 579.8        488.3 to 526.7        508.3         27.0 to 43.2
-TT      326.2 to 427.3        361.8 to 391.7        377.5         22.2 to 33.3
-FF      261.5 to 343.7        289.8 to 314.3        302.7         19.5 to 28.4
+SS      379.8 to 594.7        414.9 to 502.9        453.4         -3.8 to 45.4
+TT      284.5 to 436.3        308.6 to 373.5        337.8         1.2 to 32.6
+FF      232.3 to 348.3        250.5 to 300.3        273.6         3.1 to 28.3
 ======  ====================  ====================  ============  ======================
 
-Sign-off measures a clock skew of 133.6 ps and a port skew of 44.3 ps at SS
-(run 05). The SRAM clocks are placed ahead of the flops on purpose, to ease
+Sign-off measures a port skew of 85.4 ps at SS and 61.0 ps at TT (run 06),
+over its 50 ps limit on 3 port registers behind a delayed clock gate.
+The SRAM clocks are placed ahead of the flops on purpose, to ease
 the hold of the macro inputs and the setup of their read data.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 476.0 ps at SS, 353.9 ps at TT and 284.1 ps at FF (run 05). The
+that mean at 425 ps at SS and 317 ps at TT (run 06). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -191,7 +192,7 @@ Scan
 
 The block has full scan in 16 chains. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]`` through all flops except the two synchronizer stages, 1,093
-or 1,094 flops a chain (run 05). Each link runs from QN to SI, so the data is
+or 1,094 flops a chain (run 06). Each link runs from QN to SI, so the data is
 inverted at each stage of a chain. Chains 0 to 7 have their pins west of the
 pass-through pins and chains 8 to 15 east of them.
 
@@ -243,26 +244,18 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (63.36 mW at sign-off, run 05).
+macros are estimates too (61.06 mW at sign-off, run 06).
 
 Open items
 ----------
 
-As of run 05 the block is not signed off. The open items are:
+As of run 06 the block is not signed off. Setup and hold are met at every
+corner in both modes. The open items are:
 
-* Setup misses by 55.6 ps at SS on the plane-fit anchor and section
-  selectors (run 05).
-* Hold misses by 44.5 ps at SS, 35.7 ps at TT and 33.3 ps at FF (run 05). The
-  worst paths start at input ports whose capture registers sit behind a clock
-  gate, up to 96 ps later than the port budget's reference. Until this closes,
-  those inputs need about 45 ps of delay outside the block where the budget
-  allows 0 ps.
-* The flow's two-corner sessions read that input port path at -12.1 ps where
-  sign-off reads -44.5 ps (run 05). The cause is not yet traced.
-* One tie cell drives 40 buffers of constant outputs, and its net has slew
-  over the limit on 747 pins at SS (run 05). Placement now gives each tie load
-  a separate tie cell, which a routed run has yet to confirm.
-* Idle power is 18.5% of sustained against 15% (run 05). Of the 5.68 mW at
-  idle, 5.12 mW is the clock tree above the clock gates.
-* The ECO stage has not yet produced a routed database (run 05).
+* Data slew exceeds the 320 ps limit on 708 pins at SS (up to 510 ps), on
+  34 nets driven by high-fanout buffers and by scan links from QN (run 06).
+* 46 clock pins exceed the 60 ps clock slew limit at TT, and port skew is
+  85.4 ps at SS against 50 ps on 3 port registers (run 06). Until this
+  closes, the inputs captured by ``u_fill_request.g_table[20]`` see a
+  later clock than the port budget's reference.
 * The items in ``signoff/pending``.

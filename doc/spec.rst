@@ -560,22 +560,23 @@ in it.
 
 Sustained needs the 1,200 cycles of warm-up to fill the 64 staging slots
 before the eviction rate settles. The figures below are from the final
-database with extracted parasitics (run 05). That run took its activity from
-a separate stimulus bench with the same traffic and did not check the
-block's function:
+database of run 06 with extracted parasitics (``make check-power``). Each of
+the three gate-level runs ended with ``BENCH PASS``:
 
 =========  ==================  ===========  ==========  ===========  ========  ========
 workload   window ns           annotated    fill beats  write beats  mW        share
 =========  ==================  ===========  ==========  ===========  ========  ========
-sustained  2,409 to 2,921      100.0%       512         192          30.620    100.0%
-idle       335 to 847          100.0%       0           0            5.678     18.5%
-fill       1,273 to 1,785      100.0%       128         0            8.105     26.5%
+sustained  2,401 to 2,913      100.0%       511         192          29.820    100.0%
+idle       331 to 843          100.0%       0           0            3.659     12.3%
+fill       1,265 to 1,777      100.0%       128         0            6.490     21.8%
 =========  ==================  ===========  ==========  ===========  ========  ========
 
 In sustained the window holds 128 fills (one every 4 cycles) and 32 raw
-tiles (one every 16 cycles), and in fill it holds 32 fills (run 05).
+tiles (one every 16 cycles), and in fill it holds 32 fills. The sustained
+run checked 220 evictions and 498 fills, idle 64 evictions and 16 fills, and
+fill 64 evictions and 36 fills (run 06).
 
 The SRAMs are left out of all three figures. Their Liberty has a typical view
 only, so any figure that includes them is an estimate. Sign-off's power
-figure includes that view (63.36 mW, run 05) and is an estimate for that
+figure includes that view (61.06 mW, run 06) and is an estimate for that
 reason. The scan shift mode is not part of the power figures.

@@ -137,31 +137,122 @@ through sign-off's DRC.
 Detailed routing
 ----------------
 
-Detailed routing ran on 8 threads from the global-route database and was
-stopped after its third pass so that the work could be recorded in time.
-Its markers after each pass:
+A first detailed route was stopped after its third pass so that the work
+could be landed in time. The second ran from the same global-route
+database on 8 threads and ended with no marker after 2 h 11 min, with a
+peak of 37.4 GB:
 
-=====  ==============  ==============
-pass   run 05          run 06
-=====  ==============  ==============
-0      27,626          28,465
-1      3,206           3,258
-2      1,710           2,002
-=====  ==============  ==============
+=====  ==============  ==============  ===========
+pass   run 05          run 06          run 06 time
+=====  ==============  ==============  ===========
+0      27,626          28,465          35 min
+1      3,206           3,258           50 min
+2      1,710           2,002           29 min
+3                      52              14 min
+4 to 6                 1, 1, 0         3 min
+=====  ==============  ==============  ===========
 
-The passes took about 38, 50 and 29 minutes, about as long as run 05's.
-Run 05 needed two more passes to reach 0.
+ECO on the routed database
+--------------------------
+
+Extracted with OpenRCX, the routed layout missed setup at SS by 50.6 ps on
+47 endpoints (TNS -0.190 ns), led by ``u_plane_fit.span_y_depth[19]``.
+Hold at SS read +1.9 ps. After the setup swaps below, hold at FF read
+-6.3 ps on 5 endpoints, and hold at TT was +12.7 ps after the first ECO.
+
+The first ECO repaired setup by threshold swaps and sizing, inserted 24
+hold buffers at SS and FF, and rerouted the 311 nets that they touched. The
+detailed router took the whole block up again and stood at 1.48 million
+markers and 40 GB after 14 minutes, so it was stopped. The ECO now makes
+threshold swaps only, which keep every cell's footprint and pins:
+
+* At SS, setup repair by faster thresholds. 33 cells were swapped.
+  Without an incremental global route around it, the first swap crashed
+  in the global router's callback (signal 11). The swap move also took a
+  hold cell (HB4xp67) for a BUFx4, whose pins differ; the stage's own check
+  stopped on it, and hold cells are now kept out of the move.
+* At FF, each cell on a failing hold path gets the next slower threshold
+  (SLVT to LVT, LVT to RVT for the cells that the RVT library has), nearest
+  the endpoint first. 25 swaps on 17 endpoints.
+* At SS again, a swap on a failing setup path would be taken back. None
+  was.
+* A last session makes the 57 swaps on the routed database by swapping
+  masters. The incremental global route of the timing sessions had dropped
+  the wires of the 147 nets on swapped cells, which the first final
+  database showed as 432 unannotated drivers and hold at SS of -43.3 ps.
+  The session now checks that every net keeps its wires.
+
+=====================  ==============  ==============
+extracted (OpenRCX)    before the ECO  after the ECO
+=====================  ==============  ==============
+setup SS               -50.56 ps       +8.77 ps
+hold SS                +1.88 ps        +9.28 ps
+hold FF                -6.31 ps (1)    +3.01 ps
+=====================  ==============  ==============
+
+(1) after the setup swaps
+
+Final database and sign-off
+---------------------------
+
+Fill, extraction and the GDS followed the ECO. Timing of the final
+database, one corner and mode a session (``make views``)::
+
+   FINAL func SS setup WNS 10.1 ps TNS 0.0 ps, hold WNS 9.3 ps TNS 0.0 ps
+   FINAL func TT setup WNS 124.0 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps
+   FINAL func FF setup WNS 182.6 ps TNS 0.0 ps, hold WNS 3.0 ps TNS 0.0 ps
+   FINAL shift SS setup WNS 4007.4 ps TNS 0.0 ps, hold WNS 27.6 ps TNS 0.0 ps
+
+Sign-off's own timing agreed to 0.1 ps (setup +10.1 ps at SS, hold +9.3,
++6.3 and +3.0 ps at SS, TT and FF). The whole sign-off run ends
+``SIGNOFF OPEN``:
+
+==========  ==========================================================
+check       result
+==========  ==========================================================
+slack       passes at every corner and mode
+electrical  slew over 320 ps on 708 pins at SS (up to 510 ps), 466 at TT
+            and 543 at FF, on 34 nets
+clocks      clock slew over 60 ps at TT on 46 of 17,499 clock pins (up
+            to 133.5 ps); port skew 85.4 ps at SS and 61.0 ps at TT
+            against 50 ps on 3 of 2,726 port registers
+others      lock, size, structure, design, bench, coverage, mutants, equiv, rtl,
+            crossings, placement, grid, macros, routing, drc, lvs, ir
+            (1.18% VDD, 1.14% VSS), parasitics, corners, gatesim, power,
+            sdc, constrained, exceptions and goals pass
+==========  ==========================================================
+
+Of the 34 nets over the slew limit, 20 are driven by buffers that
+placement's repair inserted (BUFx5 to BUFx24, 41 to 128 loads each), and
+most of the rest by flops whose QN drives a scan link and two or three
+other loads. The flow runs ``repair_design`` only before the tree, so
+nothing repairs the slew that the routed wires add. The worst port skew is
+at ``u_fill_request.g_table[20].tile[11]_reg``, clocked at 510.4 ps against
+a mean of 425 ps, behind a clock gate that got delay buffers for its late
+enable. Run 05's tree, with its chains above the gates, passed both clock
+checks.
+
+The project's checks on the final database (``make checks``) pass:
+
+===========  ==============================================================
+check        result
+===========  ==============================================================
+scan         shift through all 16 chains
+four-state   no control output unknown after reset
+gating       98.19% of flops behind a clock gate, 1.79% SLVT cells
+utilization  56.68% final, outline as planned
+power        sustained 29.82 mW, idle 3.66 mW (12.3%), fill 6.49 mW (21.8%)
+clock slew   the SDC sets no clock-path transition limit
+===========  ==============================================================
 
 Not done or not checked
 -----------------------
 
-* Detailed routing was stopped in pass 3, so run 06 has no routed
-  database, no extracted timing, no ECO and no sign-off run.
-
-* The setup margin of 45 ps was not kept, so the extracted layout is
-  expected to miss setup again by the gap measured in run 05.
-* At SS on placement estimates, one BUFx24 that repair placed drives 45
-  loads at up to 349 ps of slew, over the 320 ps limit.
+* The electrical and clock items above are open. The next run repairs slew
+  on routed estimates after global routing, and limits the delay buffers at
+  clock gates that clock port registers.
+* The ECO makes threshold swaps only, because a detailed route of a few
+  hundred nets reran the whole block in this OpenROAD.
 * ``u_plane_fit.trial_step[0]`` still drives 1,845 loads through a
-  five-level tree. Eight copies of the flop, one for four lanes, would save
-  an estimated 100 to 150 ps on those paths, which needs an RTL change.
+  five-level tree. Eight copies of the flop would give those paths an
+  estimated 100 to 150 ps, which needs an RTL change.

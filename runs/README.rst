@@ -75,13 +75,13 @@ parasitics. Area is the standard cell and macro area that
      - 24,209 (58%) after repair, 24,209 (58.5%) final
    * - 06
      - 1d6818f
-     - detailed routing, stopped in pass 3
-     - -51.6 after repair, +0.2 at global route
-     - 0.0 at global route
-     - +14.5 SS, +14.2 FF, +16.9 TT after repair, -14.4 SS at global route
+     - final, GDS and sign-off run (SIGNOFF OPEN)
+     - -51.6 after repair, +0.2 at global route, -50.6 extracted, +10.1 after the ECO
+     - 0.0 after the ECO
+     - +9.3 SS, +6.3 TT, +3.0 FF after the ECO
      - 0 at global route
-     - 2,002 after pass 2
-     - 23,456 (57%) at global route
+     - 0 after pass 6
+     - 23,434 (57%) final
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
