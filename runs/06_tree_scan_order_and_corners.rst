@@ -204,8 +204,11 @@ database, one corner and mode a session (``make views``)::
    FINAL shift SS setup WNS 4007.4 ps TNS 0.0 ps, hold WNS 27.6 ps TNS 0.0 ps
 
 Sign-off's own timing agreed to 0.1 ps (setup +10.1 ps at SS, hold +9.3,
-+6.3 and +3.0 ps at SS, TT and FF). The whole sign-off run ends
-``SIGNOFF OPEN``:
++6.3 and +3.0 ps at SS, TT and FF). A first whole run still had run 05's
+open items and ended ``SIGNOFF FAIL``, because the slack row matched no
+failure and the clock failures were not listed. With the list brought up to
+date, the second whole run (``--record``, 49 minutes on 10 cores) ends
+``SIGNOFF OPEN`` with 26 checks passed:
 
 ==========  ==========================================================
 check       result

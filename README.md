@@ -10,52 +10,49 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed cells (blue) and the seven macros (grey) of run 05: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 06: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 05 is the last layout that went
-through the whole sign-off run, which ended `SIGNOFF OPEN` (slack,
-electrical and goals open). Run 06 rebuilt the back end from the same RTL
-(commit 1d6818f) with the flow of commit 06353b7: a new clock tree, scan
-chains through whole clock-gate groups, repair one corner a session and a
-denser power grid. Its figures below reach global routing. Its detailed
-routing was stopped in pass 3 with 2,002 markers (run 05 had 1,710 at the
-same pass), so it has no extracted timing and no sign-off run yet. Run 05's figures come from its
-second whole sign-off run on the flow as of commit 6aba6f2. Records are in
-`runs/`. `dtc` is the only level and it is flat, so flat timing is the
-sign-off's own timing.
+The design is **not signed off**. Run 06 is routed, streamed and through
+the whole sign-off run, which ends `SIGNOFF OPEN` with two classes open:
+electrical (data slew) and clocks (clock slew at TT and port skew). Setup
+and hold are met at every corner in both modes. The figures below come from
+run 06, built from the RTL of commit 1d6818f with the flow of commit
+f6f00c0, and from its whole sign-off run (`signoff run signoff/dtc.toml -j 10 --record`, `SIGNOFF OPEN` with 26 checks passed, recorded in
+`runs/signoff.csv`). Records are in `runs/`. `dtc` is the only level and it
+is flat, so flat timing is the sign-off's own timing.
 
-| target | specification | run 05 (routed, sign-off) | run 06 (global route) |
-|---|---|---|---|
-| setup | 1.000 ns in `func`, 5.000 ns in `shift` | -55.6 ps at SS in `func` (126 endpoints, TNS -1.745 ns); +150.2 ps at TT, +199.1 ps at FF; `shift` +3.94 ns at SS | +0.2 ps at SS on routed estimates |
-| hold | met at every corner | -44.5 ps at SS, -35.7 at TT, -33.3 at FF in both modes (510 endpoints at FF, TNS -3.178 ns) | -14.4 ps at SS on routed estimates; +14.2 at FF and +16.9 at TT on placement estimates |
-| setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass | the early sign-off run passes on the placed database |
-| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 437.9 to 579.8 ps at SS, mean 508 ps, 10th to 90th percentile 488 to 527 ps; the clocks check passes | 398.0 to 603.3 ps at SS, mean 466.7 ps, 10th to 90th percentile 430.7 to 521.8 ps (placement estimates) |
-| hold cells | | 12,976 | 3,804 |
-| eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 | RTL unchanged |
-| fill rate, compressed | 4 cycles a tile | 4.00 | RTL unchanged |
-| fill rate, raw | 6 cycles a tile | 6.00 | RTL unchanged |
-| fill latency | 8 cycles | 7 | RTL unchanged |
-| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 103,329 placed | same netlist; 97,302 placed after the tree and repair |
-| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 58.5% final | same outline; 57% at global route |
-| macros | seven, 8,379 um2 | placed by query; the macros check passes | same places |
-| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow (M2 53.4%); detailed route 0 violations after 5 passes; the routing check passes | global route 0 overflow (M2 52.0%); detailed route stopped after pass 2 at 2,002 markers |
-| DRC and LVS | clean | drc and lvs pass on the streamed GDS | not yet routed |
-| scan | 16 chains | 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 | 16 chains of 1,093 to 1,094 flops, 437 links between clock groups; the floorplan check's scan part passes |
-| clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) | same netlist |
-| SLVT | at most 32% of cells | 0.45% | 0.1% after repair |
-| power, sustained | | 30.62 mW of standard cells at TT; sign-off's figure with the SRAMs' typical view is 63.36 mW (estimate) | 27.36 mW (placement estimates) |
-| power, idle | at most 15% of sustained | 18.5% (5.68 mW), **missed** | 13.3% (3.64 mW, placement estimates) |
-| power, fill only | at most 40% of sustained | 26.5% (8.11 mW) | 21.3% (5.84 mW, placement estimates) |
-| static IR drop | 2% a rail | 1.98% (13.9 mV), fed over the M9 pins | 1.18% (8.3 mV) by sign-off's IR check with run 06's grid rebuilt on run 05's final database |
-| electrical | Liberty and SDC limits | slew over 320 ps on 747 pins at SS, all behind one tie cell, **missed** | 43 tie cells, one a load; one repair buffer over the slew limit on placement estimates |
-| equivalence and RTL | proved | equiv and rtl pass | RTL unchanged |
-| gate-level runs | pass | gatesim passes on the synthesized and the final netlist | not yet run |
-| layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | held by the floorplan check |
-| reset | no control output unknown after reset | four-state run passes on the RTL and on the final netlist | RTL unchanged |
-| coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | RTL unchanged |
-| mutants | 85% of 30, 70% of 20 more in control logic | 86.7% and 100% | RTL unchanged |
+| target | specification | run 06 (routed, sign-off) |
+|---|---|---|
+| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +10.1 ps at SS, +124.0 ps at TT, +182.6 ps at FF in `func`; `shift` +4.010 ns at SS |
+| hold | met at every corner | +9.3 ps at SS, +6.3 ps at TT, +3.0 ps at FF, in both modes |
+| setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
+| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 379.8 to 594.7 ps at SS, mean 453.4 ps, 10th to 90th percentile 414.9 to 502.9 ps (`make clock_tree_report`, extracted); clock slew at TT over 60 ps on 46 pins (up to 133.5 ps) and port skew 85.4 ps at SS against 50 ps on 3 port registers, **open** |
+| hold cells | | 3,804 insertions by repair (8,234 delay cells in the final netlist), and 25 slower-threshold swaps in the ECO |
+| eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 |
+| fill rate, compressed | 4 cycles a tile | 4.00 |
+| fill rate, raw | 6 cycles a tile | 6.00 |
+| fill latency | 8 cycles | 7 |
+| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 97,510 in the final netlist |
+| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 56.7% final |
+| macros | seven, 8,379 um2 | placed by query; the macros check passes |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow (M2 52.0%); detailed route 0 violations after 7 passes (2 h 11 min on 8 threads); the routing check passes |
+| DRC and LVS | clean | drc and lvs pass on the streamed GDS, with the denser grid |
+| scan | 16 chains | 16 chains of 1,093 to 1,094 flops, 437 links between clock groups; the shift simulation passes through all 16 |
+| clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) |
+| SLVT | at most 32% of cells | 1.79% (1,744 of 97,510) |
+| power, sustained | | 29.82 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.06 mW (estimate) |
+| power, idle | at most 15% of sustained | 12.3% (3.66 mW) |
+| power, fill only | at most 40% of sustained | 21.8% (6.49 mW) |
+| static IR drop | 2% a rail | 1.18% on VDD and 1.14% on VSS (8.3 mV) by sign-off's IR check, fed over the M9 pins |
+| electrical | Liberty and SDC limits | slew over 320 ps on 708 pins at SS (up to 510 ps), on 34 nets, **open** |
+| equivalence and RTL | proved | equiv and rtl pass |
+| gate-level runs | pass | gatesim passes; the three power runs of the testbench pass on the final netlist |
+| layers | signals M1 to M7, power M8 and M9 | held by the floorplan check |
+| reset | no control output unknown after reset | the four-state run passes on the RTL and on the final netlist |
+| coverage | 90% of lines and branches | coverage passes (same RTL as run 05: 99.8% lines, 99.3% branches) |
+| mutants | 85% of 30, 70% of 20 more in control logic | mutants passes |
 
 ## Status
 
@@ -68,49 +65,46 @@ Closed:
 
 - The full RTL, with the specification, the interface document, the
   integration notes, the reference model, two Murphi models of the ordering
-  protocol (`make model`, no counterexample) and a self-checking bench of
-  eleven runs that passes with coverage and mutants in CI.
+  protocol (`make model`, no counterexample) and a self-checking testbench
+  that passes with coverage and mutants in CI.
 - The flow from synthesis to the GDS and the hand-off views (`make views`),
   each stage saving its database. A stage is redone when the content of one
-  of its inputs changes.
-- A routed layout (run 05) on which sign-off's routing, DRC, LVS, IR drop,
-  parasitics, clocks, equivalence, RTL match and gate-level checks pass.
+  of its inputs changes. The ECO stage repairs setup and hold on the
+  extracted routed layout by threshold swaps, which need no new routing.
+- Run 06: setup and hold met at every corner and mode, with routing, DRC,
+  LVS, IR drop, parasitics, power, equivalence, RTL match and gate-level
+  checks passing in the sign-off run.
 - The floorplan check, its failure test and `signoff run --early` in CI.
-- The project's own checks for scan shift, the four-state reset run, clock
-  gating and SLVT share, utilization, power and clock slew, each with a
-  failure test (`make checks`).
-- On run 06 through global routing: idle power 13.3% of sustained on
-  placement estimates, and the grid's static drop at 1.18%.
+- The project's own checks, each with a failure test (`make checks`): scan
+  shift through all 16 chains, the four-state reset run, clock gating and
+  SLVT share, utilization, power (idle 12.3%, fill 21.8%) and the clock
+  slew rule of the SDC.
 
 Open:
 
-- No layout is signed off. Run 06 must run detailed routing again (about two
-  hours on 8 threads; it was stopped in pass 3), the ECO
-  stage (`make final ECO=1`, which now repairs one corner a session) and the
-  whole sign-off run.
-- Setup. Repair at global route was asked for a 45 ps margin and stopped
-  at +0.2 ps. In run 05 the extracted layout lost 33.5 ps at the median and
-  45.5 ps at the 95th percentile of the failing paths against the routed
-  estimates, so run 06 is expected to miss setup until the ECO stage
-  repairs it. `u_plane_fit.trial_step[0]` drives 1,845 loads, and its fanout
-  tree is 40% of the delay on the paths that start there. Eight copies of
-  that flop would save an estimated 100 to 150 ps, which needs an RTL
-  change.
+- Electrical. At SS 708 pins exceed the 320 ps slew limit, on 34 nets. Most
+  are driven by buffers that placement's repair inserted, each driving 41 to
+  128 loads, and the rest by flops driving scan links from QN. The routed
+  wires add the load, and the flow repairs no slew after global routing. The
+  next run adds slew repair on routed estimates with a margin.
+- Clocks. 46 clock pins exceed the 60 ps clock slew limit at TT (up to
+  133.5 ps at `u_evict_intake.g_token[3].stored_position[4]_reg`). Port skew
+  is 85.4 ps at SS and 61.0 ps at TT against 50 ps on 3 of 2,726 port
+  registers, behind a clock gate of `u_fill_request` whose clock the tree
+  delays for its late enable. Run 05's tree passed both.
+- The ECO's detailed routing. A detailed route of the nets that sizing and
+  hold buffers touch rerouted the whole block (1.48 million markers and
+  40 GB after 14 minutes), so the ECO makes only threshold swaps.
+- `u_plane_fit.trial_step[0]` drives 1,845 loads. The ECO met setup with
+  33 swaps to faster thresholds, and eight copies of that flop would give
+  the paths from it 100 to 150 ps more, at the cost of an RTL change.
 - Seventy-two clock gates whose enables are launched about 180 ps after
-  the gate's clock are clocked later by up to four buffers. The worst,
-  `u_sector_writer.u_update_gate`, has an enable cone of 20 gates from
-  `u_fill_request`.
-- Hold: run 05 missed by up to 44.5 ps; run 06's repair now reads port paths
-  as sign-off does, and its extracted figure is not yet known.
-- Electrical: run 05 missed the slew limit behind one tie cell; run 06 has
-  one tie cell a load. On placement estimates one BUFx24 that repair placed
-  drives 45 loads at up to 349 ps of slew.
-- The new grid has not been through sign-off's DRC.
-- The power figures come from a bench of the project's own
-  (`scripts/power_tb.sv`), not from the self-checking testbench's runs.
-- The items in `signoff/pending`, which still hold run 05's figures. The
-  command accepts only one list of open items, so bench rows would go there
-  too rather than in `tb/pending`.
+  the gate's clock are clocked later by up to four buffers, which is the
+  cause of the port skew above.
+- Release 1.0 (`make signoff` from a clean checkout and
+  `signoff run --release`) is not made.
+- The items in `signoff/pending`. The command accepts only one list of open
+  items, so bench rows would go there too rather than in `tb/pending`.
 
 ## Layout of the repository
 
@@ -144,7 +138,7 @@ also needs rumur (Debian package `rumur`).
 | `make test` | the test command that CI runs: model self-test, `signoff run signoff/dtc.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks, the floorplan check and its failure test, and `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering protocol (about three minutes) |
 | `make detail_place` | the flow from synthesis to the placed and stitched database in `build/dtc/` |
-| `make final` | the back end to the routed, filled and extracted database and the GDS |
+| `make final` | the back end to the routed, filled and extracted database and the GDS, with the ECO stage between detailed routing and fill (`ECO=0` leaves it out) |
 | `make views` | the hand-off views in `build/dtc/views`: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF and SDC, with the final timing of each mode and corner |
 | `make checks` | the project's own checks on the final database; `make checks-bad` runs their failure tests |
 | `make clock_tree_report` | skew and insertion delay of the tree at each corner |
