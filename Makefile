@@ -168,9 +168,15 @@ picture:
 
 # SIGN-OFF
 # Every stage from a clean build to the GDS and the views, then the whole
-# sign-off run and the project's own checks. It takes hours, so CI leaves
-# it out.
+# sign-off run beside the project's own checks, whose log is printed after
+# it. It takes hours, so CI leaves it out. SIGNOFF_FLAGS passes options to
+# the sign-off run, such as --record or --release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: backend
-	signoff run signoff/dtc.toml -j $(THREADS); status=$$?; \
-	$(MAKE) checks && exit $$status
+	@mkdir -p $(CHECKS_LOGS)
+	$(MAKE) checks > $(CHECKS_LOGS)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/dtc.toml -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$checks; checks_status=$$?; cat $(CHECKS_LOGS)/checks.log; \
+	echo "make checks exit status $$checks_status"; \
+	test $$checks_status -eq 0 && exit $$status

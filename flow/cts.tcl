@@ -49,6 +49,104 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again now that the clock is propagated.
+set ::clock_tree_built 1
+read_constraints func 1
+estimate_parasitics -placement
+
+# WIDE LEAVES
+# On a gated net of under about 100 flops the tree builder clusters no
+# sinks, and its last buffers drove flops up to 150 um apart. Routed, such
+# leaves gave 46 clock pins of run 06 a slew of 56 to 134 ps at TT, against
+# the 60 ps limit; placement's estimates with M5 wires read the same leaves
+# at 65 to 111 ps at TT. A buffer whose flops or gates read over 50 ps here,
+# at SS, is copied, and the copy takes the half of the loads that lie
+# furthest along the longer side. The copy hangs on the same net, so the
+# depth of the tree is kept, and sits halfway from the buffer to the middle
+# of its loads. When the buffer itself moved to the middle of its half, the
+# long wire from its parent put a leaf of the first trial 72 ps after the
+# mean arrival, with a hold miss of 36 ps on global-route estimates.
+proc wide_leaves {limit} {
+  set wide {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      lappend loads $iterm
+      if {[string match BUF* [[$inst getMaster] getName]]} continue
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength $loads] > 1 && $worst > $limit} {
+      lappend wide [list $driver $loads]
+    }
+  }
+  return $wide
+}
+
+proc load_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $xs $ys]
+}
+
+proc split_leaf {driver loads index} {
+  lassign [load_centre $loads] x y xs ys
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "x" : "y"}]
+  set sorted [lsort -command [list compare_along $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create [block] $master clkbuf_split_$index]
+  set net [odb::dbNet_create [block] clknet_split_$index]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [load_centre $far] x y
+  $copy setLocation [expr {($driver_x + $x - [$master getWidth] / 2) / 2}] [expr {($driver_y + $y - [$master getHeight] / 2) / 2}]
+  $copy setPlacementStatus PLACED
+}
+
+proc compare_along {axis a b} {
+  set box_a [[$a getInst] getBBox]
+  set box_b [[$b getInst] getBBox]
+  return [expr {[$box_a ${axis}Min] + [$box_a ${axis}Max] - [$box_b ${axis}Min] - [$box_b ${axis}Max]}]
+}
+
+set copies 0
+for {set round 1} {$round <= 3} {incr round} {
+  set wide [wide_leaves 50.0]
+  if {![llength $wide]} break
+  foreach item $wide {
+    split_leaf {*}$item $copies
+    incr copies
+  }
+  estimate_parasitics -placement
+}
+puts "CTS $copies wide leaves split in [expr {$round - 1}] rounds, [llength [wide_leaves 50.0]] left over 50 ps"
+
 # UNGATED TREE
 # The nets that the tree grew from clk through buffers alone, without a
 # clock gate.
@@ -69,58 +167,6 @@ while {[llength $pending]} {
     }
   }
 }
-
-# CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the mean clock arrival at the registers, so the
-# SDC is read again now that the clock is propagated.
-set ::clock_tree_built 1
-read_constraints func 1
-estimate_parasitics -placement
-
-# CLOCK GATE ENABLES
-# A clock gate sits near the top of the tree and is clocked about 180 ps
-# before the flops that launch its enable. With the first tree of run 06 the
-# long enable cones of 69 gates missed setup at SS, and repair stalled at
-# -93 ps on one of them. Each gate whose enable misses gets BUFx4 stages at
-# its clock input, one for every 25 ps of the miss and at most four, which
-# delays its flops by the same amount.
-proc insert_delay_chain {gate count} {
-  global added
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set clock_pin [$gate findITerm CLK]
-  set feed [$clock_pin getNet]
-  $clock_pin disconnect
-  lassign [$gate getLocation] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$added]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [block] clknet_gate_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    set feed $net
-    incr added
-  }
-  $clock_pin connect $feed
-}
-
-set_case_analysis 0 [get_ports scan_en]
-set late_gates {}
-foreach inst [[block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
-  if {$slack < 0} {
-    lappend late_gates [list $inst [expr {min(4, int(ceil(-$slack / 25.0)))}]]
-  }
-}
-unset_case_analysis [get_ports scan_en]
-set added 0
-foreach item $late_gates {
-  insert_delay_chain {*}$item
-}
-puts "CTS $added delay buffers at the clock inputs of [llength $late_gates] gates with late enables"
-estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin loads 25 fF, too much for a leaf of the register tree,

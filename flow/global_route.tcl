@@ -33,7 +33,19 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_slack "GLOBAL ROUTE routed estimates"
 global_route -start_incremental
-repair_timing -setup -setup_margin 45 -repair_tns 100 -verbose
+
+# SLEW REPAIR ON ROUTED ESTIMATES
+# Run 06 repaired slew on placement estimates only. Routed, 708 pins read
+# over the 320 ps limit at SS, on 34 nets: buffers driving 58 to 127 loads,
+# inverters and QN scan links over 70 to 108 um. These estimates read the
+# same nets at 223 to 432 ps, and the extracted layout read them up to half
+# as high again: 223 ps here was over 320 ps routed on an INVx1 driving
+# 88 um. Slew is repaired here to 40% below the limit. A maximum wire length
+# of 60 um kept repair_design in its first iteration for over 15 minutes,
+# so wires are left to the slew margin. Setup repair then removes no buffer,
+# so that these and the hold buffers of the last stage stay.
+repair_design -slew_margin 40 -cap_margin 10
+repair_timing -setup -setup_margin 45 -repair_tns 100 -skip_buffer_removal -verbose
 legalize "global routing repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

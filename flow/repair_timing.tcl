@@ -21,9 +21,60 @@ report_slack "REPAIR $corner before repair"
 # Scan shift runs at 200 MHz, so setup is repaired with scan_en held low.
 # SLVT cells are allowed here, and their share is held to 32% below.
 if {$corner eq "SS"} {
-  repair_design
+  repair_design -slew_margin 20
   repair_timing -setup -repair_tns 100 -verbose
   report_slack "REPAIR SS setup repair"
+}
+
+# CLOCK GATE ENABLES
+# A clock gate sits near the top of the tree and is clocked about 180 ps
+# before the flops that launch its enable. Each gate whose enable still
+# misses after setup repair gets BUFx4 stages at its clock input, one for
+# every 25 ps of the miss and at most four, which delays its flops by the
+# same amount. In run 06 the stages were chosen at the tree, before repair:
+# 167 went on 72 gates, whose enables all read +9 to +186 ps at SS once
+# routed, and three stages on u_fill_request.g_table[20]'s gate put its port
+# registers 85 ps after the mean arrival that the port budgets count from.
+proc insert_delay_chain {gate count} {
+  global added
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create [block] $master clkbuf_gate_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] clknet_gate_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+    incr added
+  }
+  $clock_pin connect $feed
+}
+
+if {$corner eq "SS"} {
+  set late_gates {}
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack < 0} {
+      lappend late_gates [list $inst [expr {min(4, int(ceil(-$slack / 25.0)))}]]
+    }
+  }
+  set added 0
+  foreach item $late_gates {
+    insert_delay_chain {*}$item
+  }
+  puts "REPAIR $added delay buffers at the clock inputs of [llength $late_gates] gates with late enables"
+  if {$added} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -verbose
+    report_slack "REPAIR SS setup repair after the delay stages"
+  }
 }
 
 # HOLD
