@@ -61,13 +61,15 @@ estimate_parasitics -placement
 # sinks, and its last buffers drove flops up to 150 um apart. Routed, such
 # leaves gave 46 clock pins of run 06 a slew of 56 to 134 ps at TT, against
 # the 60 ps limit; placement's estimates with M5 wires read the same leaves
-# at 65 to 111 ps at TT. A buffer whose flops or gates read over 50 ps here,
-# at SS, is copied, and the copy takes the half of the loads that lie
-# furthest along the longer side. The copy hangs on the same net, so the
-# depth of the tree is kept, and sits halfway from the buffer to the middle
-# of its loads. When the buffer itself moved to the middle of its half, the
-# long wire from its parent put a leaf of the first trial 72 ps after the
-# mean arrival, with a hold miss of 36 ps on global-route estimates.
+# at 65 to 111 ps at TT. A buffer whose flops or gates read over 40 ps here,
+# at SS, is copied: the copy takes the half of the loads, cut along the
+# longer side, that lies further from the buffer, and sits halfway from the
+# buffer to their middle. It hangs on the same net, so the depth of the tree
+# is kept. A buffer left with one such load moves halfway to it. When the
+# buffer itself moved to the middle of its half, the long wire from its
+# parent put a leaf of the first trial 72 ps after the mean arrival; with a
+# limit of 50 ps and the lower half always kept, one leaf kept a single flop
+# 86 um away and read 90 ps at TT on global-route estimates.
 proc wide_leaves {limit} {
   set wide {}
   foreach net [[block] getNets] {
@@ -88,7 +90,7 @@ proc wide_leaves {limit} {
         set worst $slew
       }
     }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength $loads] > 1 && $worst > $limit} {
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength $loads] && $worst > $limit} {
       lappend wide [list $driver $loads]
     }
   }
@@ -106,15 +108,42 @@ proc load_centre {iterms} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $xs $ys]
 }
 
+proc compare_along {axis a b} {
+  set box_a [[$a getInst] getBBox]
+  set box_b [[$b getInst] getBBox]
+  return [expr {[$box_a ${axis}Min] + [$box_a ${axis}Max] - [$box_b ${axis}Min] - [$box_b ${axis}Max]}]
+}
+
+proc move_halfway {inst x y} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] inst_x inst_y
+  $inst setLocation [expr {($inst_x + $x - [$master getWidth] / 2) / 2}] [expr {($inst_y + $y - [$master getHeight] / 2) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 proc split_leaf {driver loads index} {
+  lassign [$driver getLocation] driver_x driver_y
+  if {[llength $loads] == 1} {
+    lassign [load_centre $loads] x y
+    move_halfway $driver $x $y
+    return 0
+  }
   lassign [load_centre $loads] x y xs ys
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "x" : "y"}]
   set sorted [lsort -command [list compare_along $axis] $loads]
   set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far [lrange $sorted $half end]
-  set master [$driver getMaster]
-  set copy [odb::dbInst_create [block] $master clkbuf_split_$index]
+  set lower [lrange $sorted 0 [expr {$half - 1}]]
+  set upper [lrange $sorted $half end]
+  lassign [load_centre $lower] lower_x lower_y
+  lassign [load_centre $upper] upper_x upper_y
+  set lower_distance [expr {abs($lower_x - $driver_x) + abs($lower_y - $driver_y)}]
+  set upper_distance [expr {abs($upper_x - $driver_x) + abs($upper_y - $driver_y)}]
+  if {$lower_distance <= $upper_distance} {
+    lassign [list $upper $upper_x $upper_y] far x y
+  } else {
+    lassign [list $lower $lower_x $lower_y] far x y
+  }
+  set copy [odb::dbInst_create [block] [$driver getMaster] clkbuf_split_$index]
   set net [odb::dbNet_create [block] clknet_split_$index]
   $net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -123,29 +152,26 @@ proc split_leaf {driver loads index} {
     $iterm disconnect
     $iterm connect $net
   }
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [load_centre $far] x y
-  $copy setLocation [expr {($driver_x + $x - [$master getWidth] / 2) / 2}] [expr {($driver_y + $y - [$master getHeight] / 2) / 2}]
-  $copy setPlacementStatus PLACED
-}
-
-proc compare_along {axis a b} {
-  set box_a [[$a getInst] getBBox]
-  set box_b [[$b getInst] getBBox]
-  return [expr {[$box_a ${axis}Min] + [$box_a ${axis}Max] - [$box_b ${axis}Min] - [$box_b ${axis}Max]}]
+  $copy setLocation $driver_x $driver_y
+  move_halfway $copy $x $y
+  return 1
 }
 
 set copies 0
-for {set round 1} {$round <= 3} {incr round} {
-  set wide [wide_leaves 50.0]
+set moves 0
+for {set round 1} {$round <= 4} {incr round} {
+  set wide [wide_leaves 40.0]
   if {![llength $wide]} break
   foreach item $wide {
-    split_leaf {*}$item $copies
-    incr copies
+    if {[split_leaf {*}$item $copies]} {
+      incr copies
+    } else {
+      incr moves
+    }
   }
   estimate_parasitics -placement
 }
-puts "CTS $copies wide leaves split in [expr {$round - 1}] rounds, [llength [wide_leaves 50.0]] left over 50 ps"
+puts "CTS $copies wide leaves split and $moves buffers moved in [expr {$round - 1}] rounds, [llength [wide_leaves 40.0]] left over 40 ps"
 
 # UNGATED TREE
 # The nets that the tree grew from clk through buffers alone, without a
