@@ -42,10 +42,18 @@ global_route -start_incremental
 # as high again: 223 ps here was over 320 ps routed on an INVx1 driving
 # 88 um. Slew is repaired here to 40% below the limit. A maximum wire length
 # of 60 um kept repair_design in its first iteration for over 15 minutes,
-# so wires are left to the slew margin. Setup repair then removes no buffer,
-# so that these and the hold buffers of the last stage stay.
+# so wires are left to the slew margin. Setup repair removes no buffer, so
+# that these and the hold buffers of the last stage stay. scan_en is free
+# while slew is repaired: under its case analysis a trial left BUFx2 cells
+# of the scan enable tree driving 38 to 57 loads at up to 508 ps. Slew is
+# repaired again after setup repair, which resizes and rebuffers.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 45 -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 40 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 legalize "global routing repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
