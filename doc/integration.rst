@@ -8,8 +8,8 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked (run 06) come from the routed database of run 06 and will
-change with the next closed run. Everything else follows from the scripts
+Figures marked (run 06) or (run 07) come from the routed database of that
+run and will change with the next closed run. Everything else follows from the scripts
 and the frozen outline.
 
 Hand-off views
@@ -98,8 +98,8 @@ M8     1.6         10.8      mesh, each pair over an M6 pair
 M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
-Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.3 mV)
-with the supply fed at the M9 pins (run 06), against a limit of 2% a rail. The drop in the chip grid up
+Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.2 mV)
+with the supply fed at the M9 pins (run 07), against a limit of 2% a rail. The drop in the chip grid up
 to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
@@ -116,25 +116,26 @@ is no other clock. The functional mode runs at 1.0 GHz and scan shift at
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
-(run 06):
+(run 07):
 
 ======  ====================  ====================  ============  ======================
 corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs ahead of mean ps
 ======  ====================  ====================  ============  ======================
-SS      379.8 to 594.7        414.9 to 502.9        453.4         -3.8 to 45.4
-TT      284.5 to 436.3        308.6 to 373.5        337.8         1.2 to 32.6
-FF      232.3 to 348.3        250.5 to 300.3        273.6         3.1 to 28.3
+SS      378.0 to 548.5        427.5 to 491.5        456.0         13.6 to 50.6
+TT      284.4 to 418.9        318.9 to 362.6        337.7         7.1 to 38.8
+FF      231.6 to 347.1        257.3 to 291.5        271.7         3.9 to 33.0
 ======  ====================  ====================  ============  ======================
 
-Sign-off measures a port skew of 85.4 ps at SS and 61.0 ps at TT (run 06),
-over its 50 ps limit on 3 port registers behind a delayed clock gate.
+Sign-off measures a port skew of 72.7 ps at SS (run 07), over its 50 ps
+limit on 3 port registers led by ``u_evict_intake.in_data[274]_reg``, which
+is clocked early; at TT (49.8 ps) and FF (37.5 ps) it passes.
 The SRAM clocks are placed ahead of the flops on purpose, to ease
 the hold of the macro inputs and the setup of their read data.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 425 ps at SS and 317 ps at TT (run 06). The
+that mean at 427.2 ps at SS, 316.7 ps at TT and 255.1 ps at FF (run 07). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -244,18 +245,19 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (61.06 mW at sign-off, run 06).
+macros are estimates too (61.07 mW at sign-off, run 07).
 
 Open items
 ----------
 
-As of run 06 the block is not signed off. Setup and hold are met at every
-corner in both modes. The open items are:
+As of run 07 the block is not signed off. Setup is met at every corner in
+both modes, and the electrical check passes. The open items are:
 
-* Data slew exceeds the 320 ps limit on 708 pins at SS (up to 510 ps), on
-  34 nets driven by high-fanout buffers and by scan links from QN (run 06).
-* 46 clock pins exceed the 60 ps clock slew limit at TT, and port skew is
-  85.4 ps at SS against 50 ps on 3 port registers (run 06). Until this
-  closes, the inputs captured by ``u_fill_request.g_table[20]`` see a
-  later clock than the port budget's reference.
+* Hold misses by -8.3 ps at SS, -9.1 ps at TT and -16.9 ps at FF (44
+  endpoints at FF) on paths into ``u_sector_writer``'s job registers
+  (run 07).
+* 21 clock pins exceed the 60 ps clock slew limit at TT (up to 113.9 ps),
+  and port skew is 72.7 ps at SS against 50 ps on 3 port registers (run
+  07). Until this closes, ``u_evict_intake.in_data[274]_reg`` captures its
+  input about 73 ps ahead of the port budget's reference at SS.
 * The items in ``signoff/pending``.

@@ -481,10 +481,14 @@ total at a gated flop                  315 to 400
 =============================  ======  ==========
 
 The ungated flops and the SRAMs are balanced against that by the delay
-buffers that the tree builder adds. On top of it, a gate whose enable
-cone misses setup is clocked up to 100 ps later (four BUFx4), because its
-enable is launched by flops that arrive about 180 ps after the gate. The
-block should therefore reach a mean insertion of about 400 to 470 ps at SS,
+buffers that the tree builder adds. A leaf buffer whose flops spread so far
+that their clock slew would pass 40 ps at SS on placement estimates is
+copied, and the copy hangs beside it on the same net, so a copy adds no
+stage. A gate's enable is launched by flops that arrive about 180 ps after
+the gate; a gate whose enable cone still misses setup after repair is
+clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
+enable and no gate needed them. The block should therefore reach a mean
+insertion of about 400 to 470 ps at SS,
 with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
 SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
 50 ps input hold. ``make clock_tree_report`` measures the tree at each

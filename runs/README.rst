@@ -82,8 +82,17 @@ parasitics. Area is the standard cell and macro area that
      - 0 at global route
      - 0 after pass 6
      - 23,434 (57%) final
+   * - 07
+     - 1d6818f
+     - release run from a clean clone: final, GDS, views and sign-off run (SIGNOFF OPEN)
+     - -47.3 after repair, +15.3 at global route, +7.5 extracted, +13.1 after the ECO
+     - 0.0 after the ECO
+     - -8.3 SS, -9.1 TT, -16.9 FF after the ECO
+     - 0 at global route
+     - 0 after pass 6
+     - 23,641 (57%) final
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
 ``05_clock_groups_and_hold.rst`` (runs 05a and 05),
-``06_tree_scan_order_and_corners.rst``.
+``06_tree_scan_order_and_corners.rst``, ``07_release.rst``.

@@ -10,48 +10,50 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 06: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 07: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 06 is routed, streamed and through
-the whole sign-off run, which ends `SIGNOFF OPEN` with two classes open:
-electrical (data slew) and clocks (clock slew at TT and port skew). Setup
-and hold are met at every corner in both modes. The figures below come from
-run 06, built from the RTL of commit 1d6818f with the flow of commit
-f6f00c0, and from its whole sign-off run (`signoff run signoff/dtc.toml -j 10 --record`, `SIGNOFF OPEN` with 26 checks passed, recorded in
-`runs/signoff.csv`). Records are in `runs/`. `dtc` is the only level and it
+The design is **not signed off**. Run 07 is the release run: `make signoff`
+from a clean clone of the repository into an empty build folder, RTL of
+commit 1d6818f and flow of commit 3adb7d1 (the run record says how the run
+was made in four steps). Its whole sign-off run (`signoff run
+signoff/dtc.toml -j 14 --record`) ends `SIGNOFF OPEN`, with 26 checks passed and two open: slack (hold) and clocks. Setup is met at every corner
+and mode, and the data slew of run 06 is gone; hold misses by up to
+16.9 ps at FF in both modes, clock slew at TT is over its limit on 21
+clock pins, and port skew is 72.7 ps at SS against 50 ps. The figures below come from that run and are recorded in
+`runs/signoff.csv`; records are in `runs/`. `dtc` is the only level and it
 is flat, so flat timing is the sign-off's own timing.
 
-| target | specification | run 06 (routed, sign-off) |
+| target | specification | run 07 (routed, release run) |
 |---|---|---|
-| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +10.1 ps at SS, +124.0 ps at TT, +182.6 ps at FF in `func`; `shift` +4.010 ns at SS |
-| hold | met at every corner | +9.3 ps at SS, +6.3 ps at TT, +3.0 ps at FF, in both modes |
+| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +13.1 ps at SS, +136.1 ps at TT, +189.1 ps at FF in `func`; `shift` +3.996 ns at SS |
+| hold | met at every corner | `func` -8.3 ps at SS, -9.1 ps at TT, -16.9 ps at FF (TNS -265.1 ps at FF), **open**; `shift` +37.8 ps at SS |
 | setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
-| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 379.8 to 594.7 ps at SS, mean 453.4 ps, 10th to 90th percentile 414.9 to 502.9 ps (`make clock_tree_report`, extracted); clock slew at TT over 60 ps on 46 pins (up to 133.5 ps) and port skew 85.4 ps at SS against 50 ps on 3 port registers, **open** |
-| hold cells | | 3,804 insertions by repair (8,234 delay cells in the final netlist), and 25 slower-threshold swaps in the ECO |
+| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 378.0 to 548.5 ps at SS, mean 456.0 ps, 10th to 90th percentile 427.5 to 491.5 ps (`make clock_tree_report`, extracted); clock slew at TT over 60 ps on 21 pins (up to 113.9 ps) and port skew 72.7 ps at SS against 50 ps on 3 port registers, **open** |
+| hold cells | | 7,398 delay cells in the final netlist, and 118 slower-threshold swaps in the ECO |
 | eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 |
 | fill rate, compressed | 4 cycles a tile | 4.00 |
 | fill rate, raw | 6 cycles a tile | 6.00 |
 | fill latency | 8 cycles | 7 |
-| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 97,510 in the final netlist |
-| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 56.7% final |
+| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 98,078 in the final netlist |
+| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 57.1% final |
 | macros | seven, 8,379 um2 | placed by query; the macros check passes |
-| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow (M2 52.0%); detailed route 0 violations after 7 passes (2 h 11 min on 8 threads); the routing check passes |
-| DRC and LVS | clean | drc and lvs pass on the streamed GDS, with the denser grid |
-| scan | 16 chains | 16 chains of 1,093 to 1,094 flops, 437 links between clock groups; the shift simulation passes through all 16 |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow; detailed route 0 violations after 7 passes (2 h 3 min on 14 threads, peak 36.0 GB); the routing check passes |
+| DRC and LVS | clean | drc and lvs pass on the streamed GDS |
+| scan | 16 chains | 16 chains, 437 links between clock groups; 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 |
 | clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) |
-| SLVT | at most 32% of cells | 1.79% (1,744 of 97,510) |
-| power, sustained | | 29.82 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.06 mW (estimate) |
-| power, idle | at most 15% of sustained | 12.3% (3.66 mW) |
-| power, fill only | at most 40% of sustained | 21.8% (6.49 mW) |
-| static IR drop | 2% a rail | 1.18% on VDD and 1.14% on VSS (8.3 mV) by sign-off's IR check, fed over the M9 pins |
-| electrical | Liberty and SDC limits | slew over 320 ps on 708 pins at SS (up to 510 ps), on 34 nets, **open** |
+| SLVT | at most 32% of cells | 1.90% (1,866 of 98,078) |
+| power, sustained | | 29.89 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.07 mW (estimate) |
+| power, idle | at most 15% of sustained | 11.4% (3.40 mW) |
+| power, fill only | at most 40% of sustained | 21.0% (6.27 mW) |
+| static IR drop | 2% a rail | 1.18% on VDD and 1.14% on VSS (8.2 mV) by sign-off's IR check, fed over the M9 pins |
+| electrical | Liberty and SDC limits | the electrical check passes at every corner and mode; the worst data slew was 308 ps at SS on the extraction of the ECO stage |
 | equivalence and RTL | proved | equiv and rtl pass |
 | gate-level runs | pass | gatesim passes; the three power runs of the testbench pass on the final netlist |
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check |
-| reset | no control output unknown after reset | the four-state run passes on the RTL and on the final netlist |
-| coverage | 90% of lines and branches | coverage passes (same RTL as run 05: 99.8% lines, 99.3% branches) |
+| reset | no control output unknown after reset | the four-state run passes on the RTL and on the synthesized netlist |
+| coverage | 90% of lines and branches | coverage passes (99.8% lines, 99.3% branches) |
 | mutants | 85% of 30, 70% of 20 more in control logic | mutants passes |
 
 ## Status
@@ -71,38 +73,39 @@ Closed:
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes. The ECO stage repairs setup and hold on the
   extracted routed layout by threshold swaps, which need no new routing.
-- Run 06: setup and hold met at every corner and mode, with routing, DRC,
-  LVS, IR drop, parasitics, power, equivalence, RTL match and gate-level
-  checks passing in the sign-off run.
+- Data slew (run 06's 708 pins over 320 ps): slew is now repaired on
+  routed estimates after global routing, 40% below the limit.
+- The cause of run 06's port skew: clock gate delay stages are now chosen
+  after setup repair, and in run 07 no gate needed one. Port skew itself
+  is still open, on an early register (below).
 - The floorplan check, its failure test and `signoff run --early` in CI.
 - The project's own checks, each with a failure test (`make checks`): scan
   shift through all 16 chains, the four-state reset run, clock gating and
-  SLVT share, utilization, power (idle 12.3%, fill 21.8%) and the clock
-  slew rule of the SDC.
+  SLVT share, utilization, power and the clock slew rule of the SDC.
 
 Open:
 
-- Electrical. At SS 708 pins exceed the 320 ps slew limit, on 34 nets. Most
-  are driven by buffers that placement's repair inserted, each driving 41 to
-  128 loads, and the rest by flops driving scan links from QN. The routed
-  wires add the load, and the flow repairs no slew after global routing. The
-  next run adds slew repair on routed estimates with a margin.
-- Clocks. 46 clock pins exceed the 60 ps clock slew limit at TT (up to
-  133.5 ps at `u_evict_intake.g_token[3].stored_position[4]_reg`). Port skew
-  is 85.4 ps at SS and 61.0 ps at TT against 50 ps on 3 of 2,726 port
-  registers, behind a clock gate of `u_fill_request` whose clock the tree
-  delays for its late enable. Run 05's tree passed both.
+- Hold in `func` and `shift`: -8.3 ps at SS, -9.1 ps at TT and -16.9 ps at FF on the
+  final database of run 07. Global-route estimates already read -20.4 ps
+  (run 06: -14.4 ps), and the ECO can only swap thresholds, which took FF
+  from -30.3 to -16.9 ps. The worst endpoint at FF,
+  `u_sector_writer.job_payload[9]_reg`, is also the latest clock pin at SS
+  (548.5 ps, 92 ps after the mean), on a copied leaf. Which change of run
+  07 moved hold was not separated.
+- Clocks. Clock slew at TT is over 60 ps on 21 clock pins, up to 113.9 ps.
+  The tree copies leaves whose flops read over 40 ps on placement
+  estimates, but the routed wires of the leaves below `u_evict_intake`'s
+  token gates, whose copies stand 40 to 50 um from their flops, read far
+  higher. Port skew is 72.7 ps at SS against 50 ps on 3 port registers, now
+  an early one: `u_evict_intake.in_data[274]_reg` at 354.5 ps against a mean
+  of 427.2 ps.
 - The ECO's detailed routing. A detailed route of the nets that sizing and
   hold buffers touch rerouted the whole block (1.48 million markers and
-  40 GB after 14 minutes), so the ECO makes only threshold swaps.
-- `u_plane_fit.trial_step[0]` drives 1,845 loads. The ECO met setup with
-  33 swaps to faster thresholds, and eight copies of that flop would give
-  the paths from it 100 to 150 ps more, at the cost of an RTL change.
-- Seventy-two clock gates whose enables are launched about 180 ps after
-  the gate's clock are clocked later by up to four buffers, which is the
-  cause of the port skew above.
-- Release 1.0 (`make signoff` from a clean checkout and
-  `signoff run --release`) is not made.
+  40 GB after 14 minutes, run 06), so the ECO makes only threshold swaps.
+- `u_plane_fit.trial_step[0]` drives 1,845 loads. Setup is met without an
+  RTL change; copies of that flop are not made.
+- Release 1.0 is not marked: the release run is not signed off, and
+  `signoff run --release` was not run, since it admits no open item.
 - The items in `signoff/pending`. The command accepts only one list of open
   items, so bench rows would go there too rather than in `tb/pending`.
 
@@ -143,7 +146,7 @@ also needs rumur (Debian package `rumur`).
 | `make checks` | the project's own checks on the final database; `make checks-bad` runs their failure tests |
 | `make clock_tree_report` | skew and insertion delay of the tree at each corner |
 | `make unit-size` | the cells, flops and area of each unit from the synthesized netlist, as in the specification |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off run and the own checks |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off run beside the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off run |
 
 `build/` may be a link to a folder elsewhere; every stage writes its database
 there.
