@@ -27,8 +27,8 @@ is flat, so flat timing is the sign-off's own timing.
 
 | target | specification | run 07 (routed, release run) |
 |---|---|---|
-| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +13.1 ps at SS, +136.1 ps at TT, +189.1 ps at FF in `func`; `shift` +3.996 ns at SS |
-| hold | met at every corner | `func` -8.3 ps at SS, -9.1 ps at TT, -16.9 ps at FF (TNS -265.1 ps at FF), **open**; `shift` +37.8 ps at SS |
+| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +13.1 ps at SS, +136.1 ps at TT, +189.1 ps at FF in `func`; `shift` +4.013 ns at SS |
+| hold | met at every corner | -8.3 ps at SS, -9.1 ps at TT, -16.9 ps at FF (TNS -265.1 ps at FF) in `func` and in `shift` by sign-off, **open**; the flow's final timing reads `shift` at +37.8 ps at SS |
 | setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
 | clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 378.0 to 548.5 ps at SS, mean 456.0 ps, 10th to 90th percentile 427.5 to 491.5 ps (`make clock_tree_report`, extracted); clock slew at TT over 60 ps on 21 pins (up to 113.9 ps) and port skew 72.7 ps at SS against 50 ps on 3 port registers, **open** |
 | hold cells | | 7,398 delay cells in the final netlist, and 118 slower-threshold swaps in the ECO |
