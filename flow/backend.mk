@@ -29,7 +29,7 @@ define backend_stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 endef
 
-.PHONY: cts repair global_route detail_route eco fill final views clock_tree_report backend
+.PHONY: cts repair global_route detail_route eco_clock eco fill final views clock_tree_report backend
 
 backend: views
 
@@ -55,9 +55,10 @@ detail_route_inputs := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COM
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 	$(call backend_stage,detail_route,,detail_route)
 
-# ECO STAGE
-# Setup and hold are repaired on the extracted routed layout between
-# detailed routing and fill. ECO=0 leaves the stage out.
+# ECO STAGES
+# Between detailed routing and fill, on the extracted routed layout: the
+# clock ECO mends wide leaves and early flops, then setup and hold are
+# repaired. Each routes its own changes. ECO=0 leaves both out.
 ECO ?= 1
 ifeq ($(ECO),1)
 ROUTED := 5_2_eco
@@ -65,11 +66,18 @@ else
 ROUTED := 5_2_detail_route
 endif
 
+eco_clock: $(BUILD)/5_2_eco_clock.odb
+eco_clock_inputs := $(BUILD)/5_2_detail_route.odb flow/eco_clock.tcl flow/eco_route.tcl $(TIMING) $(SDC)
+$(BUILD)/5_2_eco_clock.odb: $(STAMPS)/eco_clock.sum
+	$(call backend_stage,eco_clock,ECO_STEP=arrivals,eco_clock_arrivals)
+	$(call backend_stage,eco_clock,ECO_STEP=clock,eco_clock)
+
 eco: $(BUILD)/5_2_eco.odb
-eco_inputs := $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(TIMING) $(SDC)
+eco_inputs := $(BUILD)/5_2_eco_clock.odb flow/eco.tcl flow/eco_route.tcl $(TIMING) $(SDC)
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
 	$(call backend_stage,eco,ECO_STEP=setup,eco_setup)
 	$(call backend_stage,eco,ECO_STEP=hold,eco_hold)
+	$(call backend_stage,eco,ECO_STEP=hold_tt,eco_hold_tt)
 	$(call backend_stage,eco,ECO_STEP=check,eco_check)
 	$(call backend_stage,eco,ECO_STEP=apply,eco_apply)
 

@@ -1,19 +1,28 @@
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # SESSIONS
-# Setup is repaired at SS, hold at FF, and setup is checked again at SS, each
-# corner in a session of its own. Only threshold swaps are made. They keep
-# each cell's footprint and pins, so the routed wires stay as they are. In
-# run 06 a detailed route of the 311 nets that sizing and hold buffers had
-# touched rerouted the whole block and stood at 1.48 million markers and
-# 40 GB after 14 minutes.
+# The clock ECO comes first. Setup is then repaired at SS and hold at FF,
+# hold is read at TT, and setup is checked again at SS, each corner in a
+# session of its own. The timing sessions make threshold swaps, which keep
+# each cell's footprint and pins, and choose a delay cell for each endpoint
+# that the swaps leave short of hold. The last session makes the swaps on
+# the routed database, inserts the delay cells and routes them. In run 06 a
+# detailed route in the session that had extracted the layout, and so had
+# lost the router's patches, took up the whole block again and stood at
+# 1.48 million markers after 14 minutes.
 set step $::env(ECO_STEP)
-set stages {setup {5_2_detail_route 5_2_eco_setup SS} hold {5_2_eco_setup 5_2_eco_hold FF} check {5_2_eco_hold 5_2_eco_check SS}}
+set stages {setup {5_2_eco_clock 5_2_eco_setup SS} hold {5_2_eco_setup 5_2_eco_hold FF}
+  hold_tt {5_2_eco_hold "" TT} check {5_2_eco_hold 5_2_eco_check SS}}
 file mkdir $build/reports
 set spef $build/5_2_eco_input.spef
 set swap_file $build/reports/5_2_eco_hold_swaps.txt
 set placement_file $build/5_2_eco_placement.txt
 set change_file $build/reports/5_2_eco_swaps.txt
+set buffer_file $build/reports/5_2_eco_hold_cells.txt
+proc short_file {corner} {
+  return $::build/reports/5_2_eco_hold_short_$corner.txt
+}
 
 # SWAPS ON THE ROUTED DATABASE
 # The incremental global route drops the wires of every net on a swapped
@@ -44,6 +53,44 @@ if {$step eq "apply"} {
     stop "$unrouted nets have no wires after the swaps"
   }
   puts "ECO [llength $changes] swaps made, every net keeps its wires"
+
+  # CLOCK EDITS AND DELAY CELLS
+  # The clock ECO's edits are made again on the routed database. Each delay
+  # cell goes between its endpoint and the endpoint's net, beside the flop.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  lassign [clock_edits $build/reports/5_2_eco_clock_edits.txt] new_insts changed_nets
+  set handle [open $buffer_file]
+  set buffers [split [string trim [read $handle]] \n]
+  close $handle
+  foreach buffer $buffers {
+    if {$buffer eq ""} continue
+    lassign $buffer name pin master
+    set iterm [[[block] findInst $name] findITerm $pin]
+    set net [$iterm getNet]
+    set index [llength $new_insts]
+    set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master] hold_eco_$index]
+    set output [odb::dbNet_create [block] hold_eco_net_$index]
+    [$cell findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$cell findITerm Y] connect $output
+    $cell setLocation {*}[[$iterm getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    lappend new_insts $cell
+    lappend changed_nets $output
+    if {$net ni $changed_nets} {
+      lappend changed_nets $net
+    }
+  }
+  puts "ECO [llength $new_insts] clock buffers and delay cells inserted"
+  if {[llength $new_insts]} {
+    global_connect
+    eco_legalize $new_insts
+    eco_route $changed_nets eco
+  } else {
+    global_route -end_incremental
+  }
   write_stage 5_2_eco
   exit
 }
@@ -147,6 +194,33 @@ proc report_text {arguments} {
   return $text
 }
 
+# Endpoints under 5 ps of hold slack, with their slack. The delay cells aim
+# 2 ps above the swaps, because the clock ECO's new nets are read here
+# without wires.
+proc hold_short {} {
+  set short {}
+  foreach line [split [report_text {-path_delay min -group_path_count 1000 -slack_max 5 -format end}] \n] {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+)} $line -> pin slack]} {
+      dict set short $pin $slack
+    }
+  }
+  return $short
+}
+
+proc write_short {corner} {
+  set handle [open [short_file $corner] w]
+  dict for {pin slack} [hold_short] {
+    puts $handle [list $pin $slack]
+  }
+  close $handle
+}
+
+# HOLD READ AT TT
+if {$step eq "hold_tt"} {
+  write_short TT
+  exit
+}
+
 if {$step eq "hold"} {
   set handle [open $swap_file w]
   set endpoints {}
@@ -174,6 +248,7 @@ if {$step eq "hold"} {
     }
   }
   close $handle
+  write_short FF
 }
 
 # SETUP CHECK
@@ -198,6 +273,55 @@ if {$step eq "check"} {
     }
   }
   puts "ECO [llength $swaps] hold swaps, $reverted taken back for setup"
+  write_short SS
+
+  # DELAY CELLS FOR WHAT THE SWAPS LEAVE
+  # Each endpoint short of 5 ps at any corner gets the smallest delay cell
+  # that covers its shortfall at every corner, if its setup slack at SS
+  # keeps 10 ps after the cell. The delays are the LVT Liberty's at 10 ps of
+  # input slew and 1.44 fF, in ps at SS, TT and FF; 80% of them is counted
+  # toward hold, the whole of them against setup.
+  set cells {HB1xp67_ASAP7_75t_L {28.0 20.0 15.1} HB2xp67_ASAP7_75t_L {38.7 27.7 21.2}
+    HB3xp67_ASAP7_75t_L {50.7 36.2 27.8} HB4xp67_ASAP7_75t_L {63.8 45.5 35.1}}
+  set needs {}
+  foreach corner {SS TT FF} {
+    set handle [open [short_file $corner]]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line eq ""} continue
+      lassign $line pin slack
+      dict set needs $pin $corner [expr {5.0 - $slack}]
+    }
+    close $handle
+  }
+  set handle [open $buffer_file w]
+  set unmet 0
+  dict for {pin need} $needs {
+    if {![regexp {(-?[\d.]+)\s+slack} [report_text [list -path_delay max -to $pin]] -> setup_slack]} {
+      stop "no setup path to $pin"
+    }
+    set chosen ""
+    dict for {master delays} $cells {
+      set covers 1
+      foreach corner {SS TT FF} delay $delays {
+        if {[dict exists $need $corner] && 0.8 * $delay < [dict get $need $corner]} {
+          set covers 0
+        }
+      }
+      if {$covers && [lindex $delays 0] + 10.0 <= $setup_slack} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "ECO no delay cell fits $pin: short by $need, setup slack $setup_slack at SS"
+      incr unmet
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $chosen $need $setup_slack]
+  }
+  close $handle
+  puts "ECO [expr {[dict size $needs] - $unmet}] delay cells chosen, $unmet endpoints without one"
 }
 
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion_$step.rpt
