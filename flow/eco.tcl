@@ -56,7 +56,7 @@ if {$step eq "apply"} {
 
   # CLOCK EDITS AND DELAY CELLS
   # The clock ECO's edits are made again on the routed database. Each delay
-  # cell goes between its endpoint and the endpoint's net, beside the flop.
+  # cell goes between its endpoint and the endpoint's net, at the pin.
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
   lassign [clock_edits $build/reports/5_2_eco_clock_edits.txt] new_insts changed_nets
@@ -75,7 +75,8 @@ if {$step eq "apply"} {
     $iterm disconnect
     $iterm connect $output
     [$cell findITerm Y] connect $output
-    $cell setLocation {*}[[$iterm getInst] getLocation]
+    set box [$iterm getBBox]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
     lappend new_insts $cell
     lappend changed_nets $output
@@ -278,7 +279,8 @@ if {$step eq "check"} {
   # DELAY CELLS FOR WHAT THE SWAPS LEAVE
   # Each endpoint short of 5 ps at any corner gets the smallest delay cell
   # that covers its shortfall at every corner, if its setup slack at SS
-  # keeps 10 ps after the cell. The delays are the LVT Liberty's at 10 ps of
+  # keeps 5 ps after the cell. With 10 ps, an SRAM data pin short of 10.3 ps
+  # at FF, with 37.5 ps of setup slack, got none. The delays are the LVT Liberty's at 10 ps of
   # input slew and 1.44 fF, in ps at SS, TT and FF; 80% of them is counted
   # toward hold, the whole of them against setup.
   set cells {HB1xp67_ASAP7_75t_L {28.0 20.0 15.1} HB2xp67_ASAP7_75t_L {38.7 27.7 21.2}
@@ -307,7 +309,7 @@ if {$step eq "check"} {
           set covers 0
         }
       }
-      if {$covers && [lindex $delays 0] + 10.0 <= $setup_slack} {
+      if {$covers && [lindex $delays 0] + 5.0 <= $setup_slack} {
         set chosen $master
         break
       }
@@ -321,7 +323,7 @@ if {$step eq "check"} {
     puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $chosen $need $setup_slack]
   }
   close $handle
-  puts "ECO [expr {[dict size $needs] - $unmet}] delay cells chosen, $unmet endpoints without one"
+  puts "ECO [expr {[dict size $needs] - $unmet}] delay cells chosen, endpoints without one: $unmet"
 }
 
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion_$step.rpt
