@@ -7,10 +7,8 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # session of its own. The timing sessions make threshold swaps, which keep
 # each cell's footprint and pins, and choose a delay cell for each endpoint
 # that the swaps leave short of hold. The last session makes the swaps on
-# the routed database, inserts the delay cells and routes them. In run 06 a
-# detailed route in the session that had extracted the layout, and so had
-# lost the router's patches, took up the whole block again and stood at
-# 1.48 million markers after 14 minutes.
+# the routed database, inserts the delay cells, and routes the block again
+# from its guides (flow/eco_route.tcl).
 set step $::env(ECO_STEP)
 set stages {setup {5_2_eco_clock 5_2_eco_setup SS} hold {5_2_eco_setup 5_2_eco_hold FF}
   hold_tt {5_2_eco_hold "" TT} check {5_2_eco_hold 5_2_eco_check SS}}
@@ -59,7 +57,7 @@ if {$step eq "apply"} {
   # cell goes between its endpoint and the endpoint's net, at the pin.
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
-  lassign [clock_edits $build/reports/5_2_eco_clock_edits.txt] new_insts changed_nets
+  set new_insts [lindex [clock_edits $build/reports/5_2_eco_clock_edits.txt] 0]
   set handle [open $buffer_file]
   set buffers [split [string trim [read $handle]] \n]
   close $handle
@@ -79,16 +77,12 @@ if {$step eq "apply"} {
     $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
     lappend new_insts $cell
-    lappend changed_nets $output
-    if {$net ni $changed_nets} {
-      lappend changed_nets $net
-    }
   }
   puts "ECO [llength $new_insts] clock buffers and delay cells inserted"
   if {[llength $new_insts]} {
     global_connect
     eco_legalize $new_insts
-    eco_route $changed_nets eco
+    eco_route eco
   } else {
     global_route -end_incremental
   }

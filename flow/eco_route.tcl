@@ -1,10 +1,15 @@
 # ECO ROUTING
 # Cells that an ECO adds are legalised with every other cell locked, so only
-# they move. The nets whose pins changed lose their wires, the incremental
-# global route gives them guides, and the detailed router routes them beside
-# the wires that stay. The caller opens the incremental global route before
-# its edits. No session that routes here extracts parasitics, because
-# extraction drops the router's patches.
+# they move. The incremental global route, which the caller opens before its
+# edits, gives guides to the nets whose pins changed. Then every wire is
+# removed and the block is routed again from its guides, as in the detailed
+# routing stage. A detailed route that kept the other wires (run 08) stopped
+# twice on pins that no edit had touched, which had lost their access point
+# (DRT-1231: u_plane_fit.g_beat[0].beat_data[153]_reg/SE in the first pass,
+# u_evict_intake.g_entry[49].stored_tile[16]_reg/D in the third), and 3,255
+# spacing markers on M1 and M2 stayed from its first pass to its second,
+# 1,124 of them on M1, where no signal is routed. No session that routes
+# here extracts parasitics, because extraction drops the router's patches.
 
 # CLOCK EDITS
 # Each line of the clock ECO's list puts a chain of BUFx4 at a point and
@@ -79,27 +84,12 @@ proc eco_legalize {new_insts} {
   }
 }
 
-# An untouched pin can lose its access point in the router (DRT-1231). Its
-# net then loses its wires as well and the router runs again, up to four
-# times.
-proc eco_route {changed_nets label} {
-  set destroyed [destroy_wires $changed_nets]
-  puts "ECO $label: [llength $changed_nets] nets to route, $destroyed of them lost their wires"
+proc eco_route {label} {
   global_route -end_incremental -congestion_report_file $::build/reports/5_2_${label}_congestion.rpt
+  set nets [lmap net [[block] getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
+  puts "ECO $label: [destroy_wires $nets] nets lose their wires"
   set drc_report $::build/reports/5_2_${label}_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
-      stop "the ECO's detailed route failed: $message"
-    }
-    set net [[[[block] findInst $name] findITerm $pin] getNet]
-    destroy_wires [list $net]
-    puts "ECO $label: $name/$pin had no access point, [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
-  }
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
