@@ -139,7 +139,7 @@ include scripts/checks.mk
 
 # Inputs that are built are made before their checksums are taken.
 STAGES := synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
-	cts repair global_route detail_route eco_clock eco fill final gds timing liberty abstract
+	cts repair global_route detail_route eco_clock eco eco_trim fill final gds timing liberty abstract
 $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: | $(filter $(BUILD)/% $(VIEWS)/%,$($(stage)_inputs))))
 
 # MODELS AND TESTS

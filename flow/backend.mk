@@ -29,7 +29,7 @@ define backend_stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 endef
 
-.PHONY: cts repair global_route detail_route eco_clock eco fill final views clock_tree_report backend
+.PHONY: cts repair global_route detail_route eco_clock eco eco_trim fill final views clock_tree_report backend
 
 backend: views
 
@@ -58,10 +58,11 @@ $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.sum
 # ECO STAGES
 # Between detailed routing and fill, on the extracted routed layout: the
 # clock ECO mends wide leaves and early flops, then setup and hold are
-# repaired. Each routes its own changes. ECO=0 leaves both out.
+# repaired and the block is routed again, and last threshold swaps mend what
+# that route left. ECO=0 leaves them out.
 ECO ?= 1
 ifeq ($(ECO),1)
-ROUTED := 5_2_eco
+ROUTED := 5_2_eco_trim
 else
 ROUTED := 5_2_detail_route
 endif
@@ -80,6 +81,14 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.sum
 	$(call backend_stage,eco,ECO_STEP=hold_tt,eco_hold_tt)
 	$(call backend_stage,eco,ECO_STEP=check,eco_check)
 	$(call backend_stage,eco,ECO_STEP=apply,eco_apply)
+
+eco_trim: $(BUILD)/5_2_eco_trim.odb
+eco_trim_inputs := $(BUILD)/5_2_eco.odb flow/eco_trim.tcl $(TIMING) $(SDC)
+$(BUILD)/5_2_eco_trim.odb: $(STAMPS)/eco_trim.sum
+	$(call backend_stage,eco_trim,ECO_STEP=setup,eco_trim_setup)
+	$(call backend_stage,eco_trim,ECO_STEP=hold,eco_trim_hold)
+	$(call backend_stage,eco_trim,ECO_STEP=check,eco_trim_check)
+	$(call backend_stage,eco_trim,ECO_STEP=apply,eco_trim_apply)
 
 fill: $(BUILD)/5_3_fill.odb
 fill_inputs := $(BUILD)/$(ROUTED).odb flow/fill.tcl $(COMMON)

@@ -1,0 +1,200 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+# LAST SWAPS ON THE ROUTED ECO
+# After the ECO's new route, run 08 missed setup at SS by 20.9 and 7.6 ps at
+# two SRAM data pins, whose HB1xp67 cells drive 6 fF of pin and read 66 ps
+# where the ECO had counted 28, and hold at FF by 0.4 ps on a scan link into
+# a flop behind a new clock buffer. Threshold swaps keep every wire, so they
+# mend such misses without a route. At SS, each endpoint under 3 ps of setup
+# slack gets faster thresholds on its path's cells that drive one load,
+# nearest the endpoint first. At FF, each endpoint under 1 ps of hold slack
+# gets slower thresholds on such cells; where its path has none, the buffer
+# that clocks the endpoint gets a faster one, so that it captures earlier. A
+# last session at SS reads the result, and the swaps are then made on the
+# routed database.
+set step $::env(ECO_STEP)
+set spef $build/5_2_trim_input.spef
+set setup_file $build/reports/5_2_trim_setup_swaps.txt
+set hold_file $build/reports/5_2_trim_hold_swaps.txt
+set order {SL L R}
+
+read_db $build/5_2_eco.odb
+
+# The same cell one threshold faster (-1) or slower (+1), if the libraries
+# that the flow reads have it.
+proc flavor_step {inst direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> base flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $::order $flavor] + $direction}]
+  if {$index < 0 || $index >= [llength $::order]} {
+    return ""
+  }
+  set candidate ${base}_ASAP7_75t_[lindex $::order $index]
+  if {[[ord::get_db] findMaster $candidate] eq "NULL" || [get_lib_cells -quiet */$candidate] eq ""} {
+    return ""
+  }
+  return $candidate
+}
+
+proc apply_swaps {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set handle [open $file]
+  set swaps [split [string trim [read $handle]] \n]
+  close $handle
+  foreach swap $swaps {
+    if {$swap ne ""} {
+      replace_cell [lindex $swap 0] [lindex $swap 2]
+    }
+  }
+  return $swaps
+}
+
+proc single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] == 2}]
+    }
+  }
+  return 0
+}
+
+# The combinational cells of the data path in a report, endpoint first.
+proc data_cells {report} {
+  set cells {}
+  set data 0
+  foreach line [split $report \n] {
+    if {[string match "Startpoint:*" $line]} {
+      set data 1
+    } elseif {$data && [string match "*data arrival time*" $line]} {
+      break
+    } elseif {$data && [regexp {\s(\S+)/\S+ \(\S+\)$} $line -> name]} {
+      set inst [[block] findInst $name]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && $inst ni $cells} {
+        set cells [linsert $cells 0 $inst]
+      }
+    }
+  }
+  return $cells
+}
+
+proc report_text {arguments} {
+  set file $::build/reports/5_2_trim_paths.txt
+  report_checks {*}$arguments > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc endpoints {check limit} {
+  set pins {}
+  foreach line [split [report_text [list -path_delay $check -group_path_count 100 -slack_max $limit -format end]] \n] {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+-?[\d.]+} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slack_at {check pin} {
+  if {![regexp {(-?[\d.]+)\s+slack} [report_text [list -path_delay $check -to $pin]] -> slack]} {
+    stop "no path to $pin"
+  }
+  return $slack
+}
+
+# Swaps cells until the endpoint reaches its target, at most eight.
+proc mend {handle check pin target direction keep} {
+  for {set round 0} {$round < 8} {incr round} {
+    set slack [slack_at $check $pin]
+    if {$slack >= $target} {
+      return
+    }
+    set chosen ""
+    set step_by $direction
+    foreach inst [data_cells [report_text [list -path_delay $check -to $pin]]] {
+      if {$inst ni $keep && [single_load $inst] && [flavor_step $inst $direction] ne ""} {
+        set chosen $inst
+        break
+      }
+    }
+    set clock_pin [[[sta::sta_to_db_pin [get_pins $pin]] getInst] findITerm CLK]
+    if {$chosen eq "" && $check eq "min" && $clock_pin ne "NULL"} {
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [flavor_step [$iterm getInst] -1] ne ""} {
+          set chosen [$iterm getInst]
+          set step_by -1
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      puts "TRIM nothing left to swap for $pin at $slack ps"
+      return
+    }
+    set master [flavor_step $chosen $step_by]
+    puts $handle [list [$chosen getName] [[$chosen getMaster] getName] $master $pin $slack]
+    replace_cell [$chosen getName] $master
+  }
+}
+
+if {$step eq "apply"} {
+  set count 0
+  foreach file [list $setup_file $hold_file] {
+    set handle [open $file]
+    foreach swap [split [string trim [read $handle]] \n] {
+      if {$swap eq ""} continue
+      lassign $swap name old new
+      set inst [[block] findInst $name]
+      if {![$inst swapMaster [[ord::get_db] findMaster $new]]} {
+        stop "the swap of $name to $new failed"
+      }
+      incr count
+    }
+    close $handle
+  }
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      stop "[$net getName] has no wires after the swaps"
+    }
+  }
+  puts "TRIM $count swaps made, every net keeps its wires"
+  write_stage 5_2_eco_trim
+  exit
+}
+
+if {$step eq "setup"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+set corner [dict get {setup SS hold FF check SS} $step]
+load_corner $corner
+read_spef $spef
+set_case_analysis 0 [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+report_slack "TRIM $step before"
+
+if {$step eq "setup"} {
+  set handle [open $setup_file w]
+  foreach pin [endpoints max 3] {
+    mend $handle max $pin 3.0 -1 {}
+  }
+  close $handle
+} elseif {$step eq "hold"} {
+  set keep [lmap swap [apply_swaps $setup_file] {[block] findInst [lindex $swap 0]}]
+  set handle [open $hold_file w]
+  foreach pin [endpoints min 1] {
+    mend $handle min $pin 1.0 1 $keep
+  }
+  close $handle
+} else {
+  apply_swaps $setup_file
+  apply_swaps $hold_file
+}
+report_slack "TRIM $step after"
+global_route -end_incremental
