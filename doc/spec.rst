@@ -487,7 +487,11 @@ copied, and the copy hangs beside it on the same net, so a copy adds no
 stage. A gate's enable is launched by flops that arrive about 180 ps after
 the gate; a gate whose enable cone still misses setup after repair is
 clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
-enable and no gate needed them. The block should therefore reach a mean
+enable and no gate needed them. On the routed layout, the clock ECO gives
+the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
+their own. A flop that arrives more than 50 ps before the mean at SS, the
+reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
+for each 30 ps by which it is more than 20 ps early. The block should therefore reach a mean
 insertion of about 400 to 470 ps at SS,
 with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
 SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
