@@ -8,7 +8,7 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked (run 06) or (run 07) come from the routed database of that
+Figures marked (run 06), (run 07) or (run 08) come from the routed database of that
 run and will change with the next closed run. Everything else follows from the scripts
 and the frozen outline.
 
@@ -99,7 +99,7 @@ M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
 Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.2 mV)
-with the supply fed at the M9 pins (run 07), against a limit of 2% a rail. The drop in the chip grid up
+with the supply fed at the M9 pins (run 08), against a limit of 2% a rail. The drop in the chip grid up
 to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
@@ -116,26 +116,27 @@ is no other clock. The functional mode runs at 1.0 GHz and scan shift at
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
-(run 07):
+(run 08):
 
 ======  ====================  ====================  ============  ======================
 corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs ahead of mean ps
 ======  ====================  ====================  ============  ======================
-SS      378.0 to 548.5        427.5 to 491.5        456.0         13.6 to 50.6
-TT      284.4 to 418.9        318.9 to 362.6        337.7         7.1 to 38.8
-FF      231.6 to 347.1        257.3 to 291.5        271.7         3.9 to 33.0
+SS      406.0 to 555.8        427.1 to 490.3        455.3         12.9 to 50.8
+TT      298.1 to 419.9        318.8 to 361.7        337.2         6.6 to 38.8
+FF      237.6 to 344.1        256.9 to 290.5        271.2         3.4 to 33.0
 ======  ====================  ====================  ============  ======================
 
-Sign-off measures a port skew of 72.7 ps at SS (run 07), over its 50 ps
-limit on 3 port registers led by ``u_evict_intake.in_data[274]_reg``, which
-is clocked early; at TT (49.8 ps) and FF (37.5 ps) it passes.
+Sign-off measures a port skew of 57.5 ps at SS (run 08), over its 50 ps
+limit on one port register, ``u_fill_decoder.next_code[1]_reg``, which is
+clocked late; at TT (40.2 ps) and FF (30.5 ps) it passes. Clock slew at TT
+is at most 58.8 ps, under its 60 ps limit.
 The SRAM clocks are placed ahead of the flops on purpose, to ease
 the hold of the macro inputs and the setup of their read data.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 427.2 ps at SS, 316.7 ps at TT and 255.1 ps at FF (run 07). The
+that mean at 426.6 ps at SS, 316.3 ps at TT and 254.7 ps at FF (run 08). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -245,19 +246,16 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (61.07 mW at sign-off, run 07).
+macros are estimates too (61.06 mW at sign-off, run 08).
 
 Open items
 ----------
 
-As of run 07 the block is not signed off. Setup is met at every corner in
-both modes, and the electrical check passes. The open items are:
+As of run 08 the block is not signed off. Setup and hold are met at every
+corner in both modes, and the electrical check and clock slew pass. The
+open item is:
 
-* Hold misses by -8.3 ps at SS, -9.1 ps at TT and -16.9 ps at FF (44
-  endpoints at FF) on paths into ``u_sector_writer``'s job registers
-  (run 07).
-* 21 clock pins exceed the 60 ps clock slew limit at TT (up to 113.9 ps),
-  and port skew is 72.7 ps at SS against 50 ps on 3 port registers (run
-  07). Until this closes, ``u_evict_intake.in_data[274]_reg`` captures its
-  input about 73 ps ahead of the port budget's reference at SS.
+* Port skew is 57.5 ps at SS against 50 ps on one port register (run 08).
+  Until this closes, ``u_fill_decoder.next_code[1]_reg`` captures its input
+  about 58 ps after the port budget's reference at SS.
 * The items in ``signoff/pending``.

@@ -155,3 +155,74 @@ routed database.
   and ``hold_eco_82`` to RVT: hold -0.35 to +1.55 ps.
 * The check at SS read setup +8.2 ps and hold +1.6 ps; 8 swaps were made on
   the routed database, and every net kept its wires.
+
+Sign-off
+--------
+
+The clone was moved to 18d9c46, which removes both open items from
+``signoff/pending`` after a prediction on the final database: the flow's
+final timing met setup and hold in both modes at every corner, and an own
+reading of the extracted layout found no clock pin over 60 ps at TT and no
+port register more than 45 ps from the mean. ``make signoff
+SIGNOFF_FLAGS=--record`` then ran the sign-off alone, since the content
+stamps kept every stage; a first try that passed ``--record --release``
+together stopped at once (sign-off writes its record in a run of its own).
+
+``signoff run signoff/dtc.toml -j 14 --record`` ends **SIGNOFF FAIL**: 27
+checks pass, and clocks fails on one item. With the open items removed,
+the failure is not on the pending list, so the verdict is FAIL, not OPEN.
+
+* Port skew at SS is 57.5 ps against 50 ps, on 1 of 2,726 port registers:
+  ``u_fill_decoder.next_code[1]_reg`` at 484.1 ps against a mean of
+  426.6 ps. It is clocked late, behind five balancing buffers of the tree,
+  the leaf above ``u_fill_decoder.u_next_gate`` and two buffers below the
+  gate. TT (40.2 ps) and FF (30.5 ps) pass. The prediction listed this flop
+  at +60.8 ps on its own reading, but its list of port registers, walked
+  from the ports through the logic, did not hold it, as it had not held
+  ``u_sector_writer.skid_final_reg`` in run 07. The clock ECO delays early
+  flops and makes no late flop earlier.
+* Clock slew at TT: 58.84 ps at most, 0 of 17,499 pins over 60 ps
+  (``u_fill_request.input_stamp[1]_reg``, a leaf that the ECO leaves alone).
+* Slack: setup +6.4 ps at SS, +134.4 ps at TT and +187.5 ps at FF in
+  ``func``; ``shift`` +4.006 ns at SS. Hold +19.8 ps at SS, +7.5 ps at TT
+  and +1.5 ps at FF in both modes, all on the scan link
+  ``u_evict_intake.g_token[0].stored_position[5]_reg`` to ``[4]``.
+* Electrical passes; worst data slew 304.9 ps at SS against 320.
+* Routing: 0 violations, 0 opens, 0 shorts; 979,643 um of wire and
+  1,078,373 vias. DRC and LVS pass.
+* 98,253 cells, cell area 15,104 um2, utilization 57.15%; SLVT 1.91%;
+  clock gating 98.19%.
+* IR drop 1.18% on VDD and 1.14% on VSS (8.24 mV).
+* Power at sign-off, with the SRAMs' typical view: 61.06 mW (estimate).
+
+``make checks``, beside it, passes: scan shift through all 16 chains (1,093
+to 1,094 flops), the four-state run on the RTL and the netlist, gating,
+SLVT, utilization, and the power ratios (sustained 29.90 mW, idle 3.401 mW
+or 11.4%, fill only 6.270 mW or 21.0%). Its combined log also holds one line
+``FAIL the trace holds 0 readable lines`` from the scan check of the
+stopped first try, whose simulation still ran in the same work folder when
+the second started; the second's own ``scan_shift.log`` reads PASS.
+
+``make clock_tree_report`` on the extracted final database:
+
+======  ==============  ===================  ======  ==================
+corner  min to max ps   10th to 90th pct ps  mean    SRAMs ahead ps
+======  ==============  ===================  ======  ==================
+SS      406.0 to 555.8  427.1 to 490.3       455.3   12.9 to 50.8
+TT      298.1 to 419.9  318.8 to 361.7       337.2   6.6 to 38.8
+FF      237.6 to 344.1  256.9 to 290.5       271.2   3.4 to 33.0
+======  ==============  ===================  ======  ==================
+
+The latest flops are ``u_sector_writer.job_payload[4]`` and ``[9]`` (555.8
+ps at SS), behind ``clkbuf_split_4`` and the ECO's new buffer below it;
+they are not port registers.
+
+Next
+----
+
+The port skew item needs the late register clocked earlier. Swapping the
+two buffers below ``u_fill_decoder.u_next_gate`` to SLVT in the trim stage
+would take about 10 ps off at SS with no new route; the trim stage should
+read port registers as sign-off lists them, over every flop more than
+45 ps from the mean on both sides. ``signoff run --release`` was not run,
+since the record run did not pass.

@@ -92,7 +92,18 @@ parasitics. Area is the standard cell and macro area that
      - 0 after pass 6
      - 23,641 (57%) final
 
+   * - 08
+     - 1d6818f
+     - ECO on run 07's routed database: clock edits, delay cells, the block routed again, trim swaps; final, GDS, views and sign-off run (SIGNOFF FAIL on port skew)
+     - +16.4 in the ECO before delay cells, -20.9 after the new route, +6.4 after the trim
+     - 0.0 after the trim
+     - -21.4 FF in the ECO, -0.4 FF after the new route; +19.8 SS, +7.5 TT, +1.5 FF after the trim
+     - 0 at global route
+     - 0 after pass 5
+     - 23,483 (57%) final
+
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
 ``05_clock_groups_and_hold.rst`` (runs 05a and 05),
-``06_tree_scan_order_and_corners.rst``, ``07_release.rst``.
+``06_tree_scan_order_and_corners.rst``, ``07_release.rst``,
+``08_clock_and_hold_eco.rst``.

@@ -10,45 +10,48 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 07: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 08: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 07 is the release run: `make signoff`
-from a clean clone of the repository into an empty build folder, RTL of
-commit 1d6818f and flow of commit 3adb7d1 (the run record says how the run
-was made in four steps). Its whole sign-off run (`signoff run
-signoff/dtc.toml -j 14 --record`) ends `SIGNOFF OPEN`, with 26 checks passed and two open: slack (hold) and clocks. Setup is met at every corner
-and mode, and the data slew of run 06 is gone; hold misses by up to
-16.9 ps at FF in both modes, clock slew at TT is over its limit on 21
-clock pins, and port skew is 72.7 ps at SS against 50 ps. The figures below come from that run and are recorded in
-`runs/signoff.csv`; records are in `runs/`. `dtc` is the only level and it
-is flat, so flat timing is the sign-off's own timing.
+The design is **not signed off**. Run 08 is the latest run: the ECO stages
+of commit c4cd3a8 and bbaa52e on run 07's routed database, in the clean
+clone and build folder of run 07, whose content stamps kept every earlier
+stage (RTL of commit 1d6818f). Its whole sign-off run (`signoff run
+signoff/dtc.toml -j 14 --record`, at commit 18d9c46) ends `SIGNOFF FAIL`:
+27 checks pass and clocks fails on one item, port skew at SS, 57.5 ps
+against 50 ps on one port register. The verdict is FAIL rather than OPEN
+because `signoff/pending` was emptied for that run on a prediction that
+missed this register; the item is listed there again. Setup, hold, clock
+slew, electrical and every other check pass. The figures below come from
+that run and are recorded in `runs/signoff.csv`; records are in `runs/`.
+`dtc` is the only level and it is flat, so flat timing is the sign-off's
+own timing.
 
-| target | specification | run 07 (routed, release run) |
+| target | specification | run 08 (routed, ECO on run 07) |
 |---|---|---|
-| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +13.1 ps at SS, +136.1 ps at TT, +189.1 ps at FF in `func`; `shift` +4.013 ns at SS |
-| hold | met at every corner | -8.3 ps at SS, -9.1 ps at TT, -16.9 ps at FF (TNS -265.1 ps at FF) in `func` and in `shift` by sign-off, **open**; the flow's final timing reads `shift` at +37.8 ps at SS |
+| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +6.4 ps at SS, +134.4 ps at TT, +187.5 ps at FF in `func`; `shift` +4.006 ns at SS |
+| hold | met at every corner | +19.8 ps at SS, +7.5 ps at TT, +1.5 ps at FF in `func` and `shift` |
 | setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
-| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 378.0 to 548.5 ps at SS, mean 456.0 ps, 10th to 90th percentile 427.5 to 491.5 ps (`make clock_tree_report`, extracted); clock slew at TT over 60 ps on 21 pins (up to 113.9 ps) and port skew 72.7 ps at SS against 50 ps on 3 port registers, **open** |
-| hold cells | | 7,398 delay cells in the final netlist, and 118 slower-threshold swaps in the ECO |
+| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 406.0 to 555.8 ps at SS, mean 455.3 ps, 10th to 90th percentile 427.1 to 490.3 ps (`make clock_tree_report`, extracted); clock slew at TT at most 58.8 ps; port skew 57.5 ps at SS against 50 ps on 1 port register, **open** (40.2 ps at TT, 30.5 ps at FF) |
+| hold cells | | 7,398 delay cells from repair and 156 from the ECO; 114 slower-threshold swaps in the ECO and 8 swaps in its trim stage |
 | eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 |
 | fill rate, compressed | 4 cycles a tile | 4.00 |
 | fill rate, raw | 6 cycles a tile | 6.00 |
 | fill latency | 8 cycles | 7 |
-| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 98,078 in the final netlist |
-| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 57.1% final |
+| size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 98,253 in the final netlist |
+| outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 57.2% final |
 | macros | seven, 8,379 um2 | placed by query; the macros check passes |
-| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow; detailed route 0 violations after 7 passes (2 h 3 min on 14 threads, peak 36.0 GB); the routing check passes |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow; the ECO routes the block again from its guides: 0 violations after 6 passes (1 h 44 min on 8 threads, peak 37.3 GB); the routing check passes |
 | DRC and LVS | clean | drc and lvs pass on the streamed GDS |
 | scan | 16 chains | 16 chains, 437 links between clock groups; 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 |
 | clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) |
-| SLVT | at most 32% of cells | 1.90% (1,866 of 98,078) |
-| power, sustained | | 29.89 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.07 mW (estimate) |
+| SLVT | at most 32% of cells | 1.91% (1,873 of 98,253) |
+| power, sustained | | 29.90 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.06 mW (estimate) |
 | power, idle | at most 15% of sustained | 11.4% (3.40 mW) |
 | power, fill only | at most 40% of sustained | 21.0% (6.27 mW) |
 | static IR drop | 2% a rail | 1.18% on VDD and 1.14% on VSS (8.2 mV) by sign-off's IR check, fed over the M9 pins |
-| electrical | Liberty and SDC limits | the electrical check passes at every corner and mode; the worst data slew was 308 ps at SS on the extraction of the ECO stage |
+| electrical | Liberty and SDC limits | the electrical check passes at every corner and mode; worst data slew 304.9 ps at SS against 320 ps |
 | equivalence and RTL | proved | equiv and rtl pass |
 | gate-level runs | pass | gatesim passes; the three power runs of the testbench pass on the final netlist |
 | layers | signals M1 to M7, power M8 and M9 | held by the floorplan check |
@@ -71,13 +74,19 @@ Closed:
   that passes with coverage and mutants in CI.
 - The flow from synthesis to the GDS and the hand-off views (`make views`),
   each stage saving its database. A stage is redone when the content of one
-  of its inputs changes. The ECO stage repairs setup and hold on the
-  extracted routed layout by threshold swaps, which need no new routing.
-- Data slew (run 06's 708 pins over 320 ps): slew is now repaired on
-  routed estimates after global routing, 40% below the limit.
-- The cause of run 06's port skew: clock gate delay stages are now chosen
-  after setup repair, and in run 07 no gate needed one. Port skew itself
-  is still open, on an early register (below).
+  of its inputs changes.
+- Hold, in both modes at every corner (run 08). After detailed routing the
+  ECO reads the extracted layout one corner a session, swaps thresholds,
+  and gives each endpoint still short a delay cell, then routes the block
+  again from its guides. A trim stage mends what that route left by
+  threshold swaps alone.
+- Clock slew at TT (run 08): the clock ECO gives the far loads of each leaf
+  over 60 ps a buffer of their own; the worst pin now reads 58.8 ps.
+- Early port registers: the clock ECO delays flops more than 50 ps before
+  the mean at SS; run 07's early `u_evict_intake.in_data[274]_reg` is now
+  within the limit.
+- Data slew (run 06's 708 pins over 320 ps): slew is repaired on routed
+  estimates after global routing, 40% below the limit.
 - The floorplan check, its failure test and `signoff run --early` in CI.
 - The project's own checks, each with a failure test (`make checks`): scan
   shift through all 16 chains, the four-state reset run, clock gating and
@@ -85,27 +94,23 @@ Closed:
 
 Open:
 
-- Hold in `func` and `shift`: -8.3 ps at SS, -9.1 ps at TT and -16.9 ps at FF on the
-  final database of run 07. Global-route estimates already read -20.4 ps
-  (run 06: -14.4 ps), and the ECO can only swap thresholds, which took FF
-  from -30.3 to -16.9 ps. The worst endpoint at FF,
-  `u_sector_writer.job_payload[9]_reg`, is also the latest clock pin at SS
-  (548.5 ps, 92 ps after the mean), on a copied leaf. Which change of run
-  07 moved hold was not separated.
-- Clocks. Clock slew at TT is over 60 ps on 21 clock pins, up to 113.9 ps.
-  The tree copies leaves whose flops read over 40 ps on placement
-  estimates, but the routed wires of the leaves below `u_evict_intake`'s
-  token gates, whose copies stand 40 to 50 um from their flops, read far
-  higher. Port skew is 72.7 ps at SS against 50 ps on 3 port registers, now
-  an early one: `u_evict_intake.in_data[274]_reg` at 354.5 ps against a mean
-  of 427.2 ps.
-- The ECO's detailed routing. A detailed route of the nets that sizing and
-  hold buffers touch rerouted the whole block (1.48 million markers and
-  40 GB after 14 minutes, run 06), so the ECO makes only threshold swaps.
+- Port skew at SS: 57.5 ps against 50 ps on one port register,
+  `u_fill_decoder.next_code[1]_reg`, clocked late (484.1 ps against a mean
+  of 426.6 ps) behind five balancing buffers and two buffers below its
+  gate. The clock ECO delays early flops only, and the check that run 08
+  was predicted on missed this register. TT and FF pass.
+- The ECO's first routes kept the other wires and failed: the detailed
+  router stopped on untouched pins without access points (DRT-1231) and
+  kept 3,255 spacing markers on M1 and M2. The ECO therefore routes the
+  whole block again, which takes about as long as detailed routing.
+- Hold at FF is +1.5 ps and setup at SS +6.4 ps, thin margins.
 - `u_plane_fit.trial_step[0]` drives 1,845 loads. Setup is met without an
   RTL change; copies of that flop are not made.
-- Release 1.0 is not marked: the release run is not signed off, and
-  `signoff run --release` was not run, since it admits no open item.
+- `flow/eco_route.tcl` repeats the marker count and routed checks of
+  `flow/detail_route.tcl`, and `flow/eco_trim.tcl` some of the path reading
+  of `flow/eco.tcl`; merging them would redo detailed routing or the ECO.
+- Release 1.0 is not marked: no sign-off run has passed, and `signoff run
+  --release` was not run.
 - The items in `signoff/pending`. The command accepts only one list of open
   items, so bench rows would go there too rather than in `tb/pending`.
 
@@ -141,7 +146,7 @@ also needs rumur (Debian package `rumur`).
 | `make test` | the test command that CI runs: model self-test, `signoff run signoff/dtc.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks, the floorplan check and its failure test, and `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering protocol (about three minutes) |
 | `make detail_place` | the flow from synthesis to the placed and stitched database in `build/dtc/` |
-| `make final` | the back end to the routed, filled and extracted database and the GDS, with the ECO stage between detailed routing and fill (`ECO=0` leaves it out) |
+| `make final` | the back end to the routed, filled and extracted database and the GDS, with the ECO stages (`eco_clock`, `eco`, `eco_trim`) between detailed routing and fill (`ECO=0` leaves them out) |
 | `make views` | the hand-off views in `build/dtc/views`: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF and SDC, with the final timing of each mode and corner |
 | `make checks` | the project's own checks on the final database; `make checks-bad` runs their failure tests |
 | `make clock_tree_report` | skew and insertion delay of the tree at each corner |
