@@ -491,7 +491,11 @@ enable and no gate needed them. On the routed layout, the clock ECO gives
 the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
 their own. A flop that arrives more than 50 ps before the mean at SS, the
 reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
-for each 30 ps by which it is more than 20 ps early. The block should therefore reach a mean
+for each 30 ps by which it is more than 20 ps early. After the ECO's route,
+a trim stage reads every register on a port path at SS; for one more than
+47 ps from the mean, the clock cells above it, nearest first, take a faster
+threshold if it is late or a slower one if it is early, with no new wire.
+The block should therefore reach a mean
 insertion of about 400 to 470 ps at SS,
 with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
 SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their

@@ -1,6 +1,16 @@
 source [file join [file dirname [info script]] timing.tcl]
 
 # LAST SWAPS ON THE ROUTED ECO
+# Run 08 signed off with one port register, u_fill_decoder.next_code[1]_reg,
+# 57.5 ps after the mean clock arrival at SS, against 50 ps: it sits behind
+# five balancing buffers, a leaf and two buffers below its clock gate, and
+# the clock ECO only delays early flops. The first session therefore reads
+# every register on a port path at SS against the mean over all flops, and
+# for each one more than 47 ps away swaps the clock cells above it, nearest
+# first, to a faster threshold if late or a slower one if early, until it
+# is within 47 ps. This session reads the late register 3.3 ps further from
+# the mean than sign-off does (60.8 against 57.5 ps on run 08's layout).
+#
 # After the ECO's new route, run 08 missed setup at SS by 20.9 and 7.6 ps at
 # two SRAM data pins, whose HB1xp67 cells drive 6 fF of pin and read 66 ps
 # where the ECO had counted 28, and hold at FF by 0.4 ps on a scan link into
@@ -14,9 +24,11 @@ source [file join [file dirname [info script]] timing.tcl]
 # routed database.
 set step $::env(ECO_STEP)
 set spef $build/5_2_trim_input.spef
+set skew_file $build/reports/5_2_trim_skew_swaps.txt
 set setup_file $build/reports/5_2_trim_setup_swaps.txt
 set hold_file $build/reports/5_2_trim_hold_swaps.txt
 set order {SL L R}
+set skew_limit 47.0
 
 read_db $build/5_2_eco.odb
 
@@ -140,9 +152,113 @@ proc mend {handle check pin target direction keep} {
   }
 }
 
+# PORT SKEW
+# Registers on port paths: those that an input other than the clock
+# reaches, and those that reach an output. On run 08's layout this gave
+# 2,727 registers, where sign-off counted 2,726.
+proc port_registers {} {
+  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                   [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_flop $inst]} {
+      dict set registers $inst 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# A flop, as the mean counts it: not a macro and not a clock gate.
+proc is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[[$inst getMaster] isSequential] && $master ni $::macro_masters
+                && ![string match ICG* $master]}]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc mean_arrival {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {[is_flop [[sta::sta_to_db_pin $pin] getInst]]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The clock cells above a register, nearest first, up to the clock port.
+proc clock_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    lappend cells $driver
+    set iterm "NULL"
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set iterm $candidate
+      }
+    }
+  }
+  return $cells
+}
+
+proc mend_skew {handle} {
+  set mean [mean_arrival]
+  set registers [port_registers]
+  puts [format "TRIM port registers %d, mean arrival %.1f ps" [llength $registers] $mean]
+  foreach inst $registers {
+    for {set round 0} {$round < 6} {incr round} {
+      set offset [expr {[clock_arrival $inst] - $mean}]
+      if {abs($offset) <= $::skew_limit} break
+      set direction [expr {$offset > 0 ? -1 : 1}]
+      set chosen ""
+      foreach cell [clock_cells $inst] {
+        if {[flavor_step $cell $direction] ne ""} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts [format "TRIM nothing left to swap above %s at %+.1f ps" [$inst getName] $offset]
+        break
+      }
+      set master [flavor_step $chosen $direction]
+      puts $handle [list [$chosen getName] [[$chosen getMaster] getName] $master [$inst getName] [format %.1f $offset]]
+      replace_cell [$chosen getName] $master
+    }
+  }
+  report_port_skew $registers
+}
+
+proc report_port_skew {registers} {
+  set worst 0.0
+  set name none
+  set mean [mean_arrival]
+  foreach inst $registers {
+    set offset [expr {[clock_arrival $inst] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set name [$inst getName]
+    }
+  }
+  puts [format "TRIM port skew %+.1f ps at SS on %s" $worst $name]
+}
+
 if {$step eq "apply"} {
   set count 0
-  foreach file [list $setup_file $hold_file] {
+  foreach file [list $skew_file $setup_file $hold_file] {
     set handle [open $file]
     foreach swap [split [string trim [read $handle]] \n] {
       if {$swap eq ""} continue
@@ -180,12 +296,16 @@ global_route -start_incremental
 report_slack "TRIM $step before"
 
 if {$step eq "setup"} {
+  set handle [open $skew_file w]
+  mend_skew $handle
+  close $handle
   set handle [open $setup_file w]
   foreach pin [endpoints max 3] {
     mend $handle max $pin 3.0 -1 {}
   }
   close $handle
 } elseif {$step eq "hold"} {
+  apply_swaps $skew_file
   set keep [lmap swap [apply_swaps $setup_file] {[block] findInst [lindex $swap 0]}]
   set handle [open $hold_file w]
   foreach pin [endpoints min 1] {
@@ -193,8 +313,10 @@ if {$step eq "setup"} {
   }
   close $handle
 } else {
+  apply_swaps $skew_file
   apply_swaps $setup_file
   apply_swaps $hold_file
+  report_port_skew [port_registers]
 }
 report_slack "TRIM $step after"
 global_route -end_incremental
