@@ -11,8 +11,8 @@ dtc,exceptions,6
 dtc,hold_slack_ns,0.001547
 dtc,max_delays_ns,1
 dtc,period_ns,1
-dtc,power_mw,61.0638
-dtc,setup_slack_ns,0.006381
+dtc,power_mw,61.065
+dtc,setup_slack_ns,0.007416
 dtc,synth_cells,82880
 dtc,timed_endpoints,75726
 dtc,wire_length_um,979643
