@@ -8,8 +8,8 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked (run 06), (run 07) or (run 08) come from the routed database of that
-run and will change with the next closed run. Everything else follows from the scripts
+Figures marked with a run come from the routed database of that run. Run 09
+is the signed-off database of release 1.0. Everything else follows from the scripts
 and the frozen outline.
 
 Hand-off views
@@ -99,7 +99,7 @@ M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
 Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.2 mV)
-with the supply fed at the M9 pins (run 08), against a limit of 2% a rail. The drop in the chip grid up
+with the supply fed at the M9 pins (run 09), against a limit of 2% a rail. The drop in the chip grid up
 to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
@@ -116,27 +116,27 @@ is no other clock. The functional mode runs at 1.0 GHz and scan shift at
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
-(run 08):
+(run 09):
 
 ======  ====================  ====================  ============  ======================
 corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs ahead of mean ps
 ======  ====================  ====================  ============  ======================
-SS      406.0 to 555.8        427.1 to 490.3        455.3         12.9 to 50.8
-TT      298.1 to 419.9        318.8 to 361.7        337.2         6.6 to 38.8
-FF      237.6 to 344.1        256.9 to 290.5        271.2         3.4 to 33.0
+SS      406.0 to 555.8        427.1 to 490.3        455.2         12.8 to 50.7
+TT      298.1 to 419.9        318.8 to 361.7        337.1         6.5 to 38.8
+FF      237.6 to 344.1        256.9 to 290.5        271.2         3.4 to 32.9
 ======  ====================  ====================  ============  ======================
 
-Sign-off measures a port skew of 57.5 ps at SS (run 08), over its 50 ps
-limit on one port register, ``u_fill_decoder.next_code[1]_reg``, which is
-clocked late; at TT (40.2 ps) and FF (30.5 ps) it passes. Clock slew at TT
-is at most 58.8 ps, under its 60 ps limit.
+Sign-off measures a port skew of 42.4 ps at SS, 29.8 ps at TT and 25.1 ps at
+FF (run 09), against 50 ps: every register on a port path is clocked within
+that of the mean. Clock slew at TT is at most 58.8 ps, under its 60 ps
+limit.
 The SRAM clocks are placed ahead of the flops on purpose, to ease
 the hold of the macro inputs and the setup of their read data.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 426.6 ps at SS, 316.3 ps at TT and 254.7 ps at FF (run 08). The
+that mean at 426.5 ps at SS, 316.2 ps at TT and 254.6 ps at FF (run 09). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -246,16 +246,15 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (61.06 mW at sign-off, run 08).
+macros are estimates too (61.06 mW at sign-off, run 09).
 
 Open items
 ----------
 
-As of run 08 the block is not signed off. Setup and hold are met at every
-corner in both modes, and the electrical check and clock slew pass. The
-open item is:
+The block is signed off (run 09, ``SIGNOFF PASS``) and released as 1.0.
+No item is pending. What the chip team should know:
 
-* Port skew is 57.5 ps at SS against 50 ps on one port register (run 08).
-  Until this closes, ``u_fill_decoder.next_code[1]_reg`` captures its input
-  about 58 ps after the port budget's reference at SS.
-* The items in ``signoff/pending``.
+* Margins are thin: hold at FF is +1.5 ps, on a scan link inside the
+  block; setup at SS is +7.4 ps; port skew at SS is 42.4 ps against 50 ps.
+* Every timing figure through a macro rests on the macros' typical views,
+  with a 10% derate, and is an estimate.

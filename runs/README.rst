@@ -99,11 +99,20 @@ parasitics. Area is the standard cell and macro area that
      - 0.0 after the trim
      - -21.4 FF in the ECO, -0.4 FF after the new route; +19.8 SS, +7.5 TT, +1.5 FF after the trim
      - 0 at global route
-     - 0 after pass 5
+     - 0 after pass 6
+     - 23,483 (57%) final
+   * - 09
+     - 1d6818f
+     - trim stage again with a port skew rule on run 08's ECO; final, GDS, views, sign-off run (SIGNOFF PASS) and release run
+     - -20.9 before the trim, +7.4 after it
+     - 0.0 after the trim
+     - +19.8 SS, +7.5 TT, +1.5 FF after the trim
+     - 0 at global route
+     - 0 after pass 6
      - 23,483 (57%) final
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
 ``05_clock_groups_and_hold.rst`` (runs 05a and 05),
 ``06_tree_scan_order_and_corners.rst``, ``07_release.rst``,
-``08_clock_and_hold_eco.rst``.
+``08_clock_and_hold_eco.rst``, ``09_port_skew_trim.rst``.

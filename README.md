@@ -10,31 +10,38 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 08: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 09 (drawn the same as run 08's, since run 09's threshold swaps move no cell): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 08 is the latest run: the ECO stages
-of commit c4cd3a8 and bbaa52e on run 07's routed database, in the clean
-clone and build folder of run 07, whose content stamps kept every earlier
-stage (RTL of commit 1d6818f). Its whole sign-off run (`signoff run
-signoff/dtc.toml -j 14 --record`, at commit 18d9c46) ends `SIGNOFF FAIL`:
-27 checks pass and clocks fails on one item, port skew at SS, 57.5 ps
-against 50 ps on one port register. The verdict is FAIL rather than OPEN
-because `signoff/pending` was emptied for that run on a prediction that
-missed this register; the item is listed there again. Setup, hold, clock
-slew, electrical and every other check pass. The figures below come from
-that run and are recorded in `runs/signoff.csv`; records are in `runs/`.
-`dtc` is the only level and it is flat, so flat timing is the sign-off's
-own timing.
+The design is **signed off** and released as **1.0** at commit 8e591c0
+(RTL of commit 1d6818f, `LANES` = 32).
 
-| target | specification | run 08 (routed, ECO on run 07) |
+Run 09 is the latest run. It repeats the trim stage of commit 0e2c509 on
+run 08's ECO, which adds a rule for port skew. It ran in the clean clone
+and build folder of runs 07 and 08, whose content stamps kept every earlier
+stage.
+
+| run | command | commit | verdict |
+|---|---|---|---|
+| sign-off | `make signoff THREADS=14 SIGNOFF_FLAGS=--record` | 0e2c509 | `SIGNOFF PASS`, 28 checks |
+| release | `signoff run signoff/dtc.toml --release -j 14` | 8e591c0 | `SIGNOFF PASS`, 29 checks, the record compared |
+
+- Commit 8e591c0 adds only the figures that the sign-off run recorded in
+  `runs/signoff.csv`.
+- The figures below come from the sign-off run. Its record, and excerpts of
+  both runs' output, are in `runs/`.
+- No item is open in `signoff/pending`.
+- `dtc` is the only level and it is flat, so flat timing is the sign-off's
+  own timing.
+
+| target | specification | run 09 (routed; run 08's ECO, trim stage again) |
 |---|---|---|
-| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +6.4 ps at SS, +134.4 ps at TT, +187.5 ps at FF in `func`; `shift` +4.006 ns at SS |
+| setup | 1.000 ns in `func`, 5.000 ns in `shift` | +7.4 ps at SS, +135.6 ps at TT, +188.1 ps at FF in `func`; `shift` +4.007 ns at SS |
 | hold | met at every corner | +19.8 ps at SS, +7.5 ps at TT, +1.5 ps at FF in `func` and `shift` |
 | setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
-| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 406.0 to 555.8 ps at SS, mean 455.3 ps, 10th to 90th percentile 427.1 to 490.3 ps (`make clock_tree_report`, extracted); clock slew at TT at most 58.8 ps; port skew 57.5 ps at SS against 50 ps on 1 port register, **open** (40.2 ps at TT, 30.5 ps at FF) |
-| hold cells | | 7,398 delay cells from repair and 156 from the ECO; 114 slower-threshold swaps in the ECO and 8 swaps in its trim stage |
+| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 406.0 to 555.8 ps at SS, mean 455.2 ps, 10th to 90th percentile 427.1 to 490.3 ps (`make clock_tree_report`, extracted); clock slew at TT at most 58.8 ps; port skew 42.4 ps at SS, 29.8 ps at TT, 25.1 ps at FF, against 50 ps |
+| hold cells | | 7,398 delay cells from repair and 156 from the ECO; 114 slower-threshold swaps in the ECO; 9 swaps in the trim stage (4 clock cells for port skew, 3 for setup, 2 for hold) |
 | eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 |
 | fill rate, compressed | 4 cycles a tile | 4.00 |
 | fill rate, raw | 6 cycles a tile | 6.00 |
@@ -42,11 +49,11 @@ own timing.
 | size | about 50,000 cells (estimate), `LANES` 32 to 64 | 82,880 synthesized cells (75,106 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit); 98,253 in the final netlist |
 | outline | 3:2, long edges north and south, 52% at the start | frozen: core 248.832 x 166.320 um, die 253.152 x 170.640 um (43,198 um2); 51.9% at the floorplan, 52.9% placed, 57.2% final |
 | macros | seven, 8,379 um2 | placed by query; the macros check passes |
-| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow; the ECO routes the block again from its guides: 0 violations after 6 passes (1 h 44 min on 8 threads, peak 37.3 GB); the routing check passes |
+| routing | no overflow, no router violation, signals on M1 to M7 | global route 0 overflow; run 08's ECO routes the block again from its guides: 0 violations after 6 passes (1 h 44 min on 8 threads, peak 37.3 GB); the trim stage keeps every wire; the routing check passes |
 | DRC and LVS | clean | drc and lvs pass on the streamed GDS |
 | scan | 16 chains | 16 chains, 437 links between clock groups; 16 chains of 1,093 to 1,094 flops; the shift simulation passes through all 16 |
 | clock gating | at least 92% of flops | 98.19% (17,183 of 17,499) |
-| SLVT | at most 32% of cells | 1.91% (1,873 of 98,253) |
+| SLVT | at most 32% of cells | 1.91% (1,874 of 98,253) |
 | power, sustained | | 29.90 mW of standard cells at TT (`make check-power`); sign-off's figure with the SRAMs' typical view is 61.06 mW (estimate) |
 | power, idle | at most 15% of sustained | 11.4% (3.40 mW) |
 | power, fill only | at most 40% of sustained | 21.0% (6.27 mW) |
@@ -75,7 +82,14 @@ Closed:
 - The flow from synthesis to the GDS and the hand-off views (`make views`),
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes.
-- Hold, in both modes at every corner (run 08). After detailed routing the
+- Sign-off: `SIGNOFF PASS` at commit 0e2c509 (run 09), and release 1.0 at
+  8e591c0.
+- Port skew (run 09). The trim stage reads every port register at SS. One
+  more than 47 ps from the mean gets faster or slower clock cells above it.
+  Four swaps took `u_fill_decoder.next_code[1]_reg` from +60.8 to under
+  +47 ps on the stage's reading. Sign-off now reads 42.4 ps at SS, on an
+  early register.
+- Hold, in both modes at every corner (runs 08 and 09). After detailed routing the
   ECO reads the extracted layout one corner a session, swaps thresholds,
   and gives each endpoint still short a delay cell, then routes the block
   again from its guides. A trim stage mends what that route left by
@@ -94,25 +108,25 @@ Closed:
 
 Open:
 
-- Port skew at SS: 57.5 ps against 50 ps on one port register,
-  `u_fill_decoder.next_code[1]_reg`, clocked late (484.1 ps against a mean
-  of 426.6 ps) behind five balancing buffers and two buffers below its
-  gate. The clock ECO delays early flops only, and the check that run 08
-  was predicted on missed this register. TT and FF pass.
 - The ECO's first routes kept the other wires and failed: the detailed
   router stopped on untouched pins without access points (DRT-1231) and
   kept 3,255 spacing markers on M1 and M2. The ECO therefore routes the
   whole block again, which takes about as long as detailed routing.
-- Hold at FF is +1.5 ps and setup at SS +6.4 ps, thin margins.
+- Margins are thin: hold at FF is +1.5 ps, setup at SS is +7.4 ps, and
+  port skew at SS is 42.4 ps against 50 ps.
+- The trim stage finds 2,727 port registers, and sign-off counts 2,726. The
+  register in between was not traced.
 - `u_plane_fit.trial_step[0]` drives 1,845 loads. Setup is met without an
   RTL change; copies of that flop are not made.
 - `flow/eco_route.tcl` repeats the marker count and routed checks of
   `flow/detail_route.tcl`, and `flow/eco_trim.tcl` some of the path reading
   of `flow/eco.tcl`; merging them would redo detailed routing or the ECO.
-- Release 1.0 is not marked: no sign-off run has passed, and `signoff run
-  --release` was not run.
-- The items in `signoff/pending`. The command accepts only one list of open
-  items, so bench rows would go there too rather than in `tb/pending`.
+- The release comes from the clean clone of run 07, whose build folder
+  started empty. Content stamps then redid each stage whose inputs changed:
+  the ECO stages in run 08 and the trim stage and later stages in run 09.
+  No build of commit 8e591c0 into an empty folder has been run. By the
+  stage times of runs 07 to 09, such a build takes about 5 h 10 min before
+  the sign-off run, and 3 h 45 min of that is the two detailed routes.
 
 ## Layout of the repository
 
