@@ -31,7 +31,8 @@ stage.
   `runs/signoff.csv`.
 - The figures below come from the sign-off run. Its record, and excerpts of
   both runs' output, are in `runs/`.
-- No item is open in `signoff/pending`.
+- No item is open: `signoff/pending` is removed, since sign-off fails a row
+  under which nothing fails.
 - `dtc` is the only level and it is flat, so flat timing is the sign-off's
   own timing.
 
