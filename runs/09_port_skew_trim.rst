@@ -215,3 +215,36 @@ The run ends **SIGNOFF PASS**:
 
 This is release 1.0. ``09_signoff_excerpt.txt`` and
 ``09_release_excerpt.txt`` hold one line for each check of the two runs.
+
+Empty-folder check
+------------------
+
+Run 09's build folder started empty in run 07, and its stamps then redid
+each stage whose inputs changed. To test that the kept stages are what an
+empty folder gives at the release, a fresh clone at 2736696 (the documents
+after 8e591c0) was built into an empty folder with ``make global_route
+THREADS=14``. That took 2,452 s of stage time.
+
+=========================  =======================================
+database                   against run 09's build folder
+=========================  =======================================
+``1_synth.v``              same bytes
+``2_1_floorplan.odb``      same bytes
+``3_2_global_place.odb``   same bytes
+``3_4_detail_place.odb``   same bytes
+``4_1_cts.odb``            same bytes
+``4_2_repair.odb``         same bytes
+``5_1_global_route.odb``   different bytes; same DEF, same guides
+=========================  =======================================
+
+For the global route database:
+
+* The stage's log matches line for line, except for times and memory:
+  1,167,505 um of wire, and setup -121.66 ps before repair and +15.34 ps
+  after it.
+* ``write_def`` from the two databases gives the same file.
+* Their 1,043,793 routing guides match, net by net and in order.
+
+What differs in the file was not found. Detailed routing, the ECO and the
+later stages were not built again from the empty folder. By the stage times
+above they take about another 3 h 45 min before the sign-off run.

@@ -125,9 +125,11 @@ Open:
 - The release comes from the clean clone of run 07, whose build folder
   started empty. Content stamps then redid each stage whose inputs changed:
   the ECO stages in run 08 and the trim stage and later stages in run 09.
-  No build of commit 8e591c0 into an empty folder has been run. By the
-  stage times of runs 07 to 09, such a build takes about 5 h 10 min before
-  the sign-off run, and 3 h 45 min of that is the two detailed routes.
+  A fresh clone built into an empty folder up to global routing gave the
+  same bytes for every database through timing repair. The global route
+  database matched in its DEF and its guides (run 09's record).
+  Detailed routing and the ECO were not built again; at about 3 h 45 min
+  they did not fit in the run.
 
 ## Layout of the repository
 
