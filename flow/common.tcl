@@ -149,9 +149,8 @@ proc is_flop_to_swap {inst} {
 }
 
 # LEGALIZATION
-# One free site to the right of every cell. The first detailed routing pass
-# on abutted cells left 28,000 markers, two thirds of them on M2, where the
-# M1 pins of neighbouring cells compete for their access vias.
+# One free site to the right of every cell, because on abutted cells the M1
+# pins of neighbours compete for their access vias on M2.
 proc legalize {stage} {
   set_placement_padding -global -left 0 -right 1
   detailed_placement

@@ -8,8 +8,8 @@ file mkdir $build/reports
 # its 16,000 loads on one net. Every switching port gets its own buffer, then
 # slew, capacitance and fanout are repaired, which turns scan_en and the
 # synchronized reset into trees. Synthesis leaves one tie cell for each
-# constant, so each tie load gets a tie cell of its own: in run 05 a single
-# TIELOx1 drove 40 output buffers with a slew of 1.7 ns.
+# constant, whose slew over dozens of output buffers is far over the limit,
+# so each tie load gets a tie cell of its own.
 read_constraints func 1
 setup_timing
 buffer_ports -inputs -outputs

@@ -24,7 +24,7 @@ proc short_file {corner} {
 
 # SWAPS ON THE ROUTED DATABASE
 # The incremental global route drops the wires of every net on a swapped
-# cell (147 nets in run 06), so the timing sessions only choose the swaps.
+# cell, so the timing sessions only choose the swaps.
 # This session makes them on the routed database by swapping masters, which
 # keeps every wire, since the pins are the same.
 if {$step eq "apply"} {
@@ -103,7 +103,7 @@ proc cell_places {} {
 
 # EXTRACTED PARASITICS
 # The parasitics are written and read back once the corner is loaded.
-# Extracted ahead of the Liberty and SDC, they were not used for timing.
+# Extracted ahead of the Liberty and SDC, they are not used for timing.
 if {$step eq "setup"} {
   set handle [open $placement_file w]
   puts $handle [cell_places]
@@ -118,7 +118,7 @@ set_case_analysis 0 [get_ports scan_en]
 report_slack "ECO $step before"
 
 # Swaps on a routed database are made inside an incremental global route,
-# because without it the first swap crashed in the global router's callback.
+# because without it a swap crashes in the global router's callback.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
@@ -144,7 +144,7 @@ if {$step eq "setup"} {
 # same cell (SLVT to LVT, LVT to RVT where the RVT library has the cell),
 # nearest the endpoint first, until the endpoint has 3 ps of slack. Paths
 # are read from reports, because path objects from find_timing_paths
-# crashed the tool when their properties were read.
+# crash the tool when their properties are read.
 proc slower_master {inst} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavor]} {
@@ -273,10 +273,10 @@ if {$step eq "check"} {
   # DELAY CELLS FOR WHAT THE SWAPS LEAVE
   # Each endpoint short of 5 ps at any corner gets the smallest delay cell
   # that covers its shortfall at every corner, if its setup slack at SS
-  # keeps 5 ps after the cell. With 10 ps, an SRAM data pin short of 10.3 ps
-  # at FF, with 37.5 ps of setup slack, got none. The delays are the LVT Liberty's at 10 ps of
-  # input slew and 1.44 fF, in ps at SS, TT and FF; 80% of them is counted
-  # toward hold, the whole of them against setup.
+  # keeps 5 ps after the cell. A 10 ps margin would leave SRAM data pins
+  # without a cell despite ample setup slack. The delays are the LVT
+  # Liberty's at 10 ps of input slew and 1.44 fF, in ps at SS, TT and FF;
+  # 80% of them is counted toward hold, the whole of them against setup.
   set cells {HB1xp67_ASAP7_75t_L {28.0 20.0 15.1} HB2xp67_ASAP7_75t_L {38.7 27.7 21.2}
     HB3xp67_ASAP7_75t_L {50.7 36.2 27.8} HB4xp67_ASAP7_75t_L {63.8 45.5 35.1}}
   set needs {}

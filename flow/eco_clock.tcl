@@ -2,15 +2,14 @@ source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # CLOCK ECO ON THE ROUTED LAYOUT
-# Two faults of the tree show only on extracted wires (run 07). Leaves whose
-# buffer copy stood 40 to 60 um from its flops read up to 113.9 ps of clock
-# slew at TT, against the 60 ps limit. A few flops hang on short branches
-# and arrive over 50 ps before the mean, which breaks the port skew limit
-# for those on port paths: u_evict_intake.in_data[274]_reg read 72.7 ps
-# early at SS. Both are mended here, before setup and hold are repaired,
-# since both move clock arrivals. The first session extracts the routed
-# layout and lists the early flops at SS; the second reads clock slew at TT
-# and lists and makes the edits, which the ECO's last session routes.
+# Two faults of the tree show only on extracted wires. Leaves whose buffer
+# copy stands 40 to 60 um from its flops go over the 60 ps clock slew limit
+# at TT. A few flops hang on short branches and arrive over 50 ps before the
+# mean, which breaks the port skew limit for those on port paths. Both are
+# mended here, before setup and hold are repaired, since both move clock
+# arrivals. The first session extracts the routed layout and lists the early
+# flops at SS; the second reads clock slew at TT and lists and makes the
+# edits, which the ECO's last session routes.
 set step $::env(ECO_STEP)
 set spef $build/5_2_eco_clock_input.spef
 set early_file $build/reports/5_2_eco_clock_early.txt
@@ -36,8 +35,8 @@ proc flop_clock_pins {} {
 # BUFx4 beside it, one for each 30 ps by which it is more than 20 ps early,
 # at most three. Sign-off measures port skew from the mean over every flop,
 # so that mean is taken here too; this session reads each flop about 5 ps
-# earlier against it than sign-off does. With a limit of 40 ps, 159 flops
-# would have moved, most of them off port paths.
+# earlier against it than sign-off does. A lower limit would move many flops
+# that are on no port path.
 if {$step eq "arrivals"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

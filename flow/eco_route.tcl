@@ -3,12 +3,9 @@
 # they move. The incremental global route, which the caller opens before its
 # edits, gives guides to the nets whose pins changed. Then every wire is
 # removed and the block is routed again from its guides, as in the detailed
-# routing stage. A detailed route that kept the other wires (run 08) stopped
-# twice on pins that no edit had touched, which had lost their access point
-# (DRT-1231: u_plane_fit.g_beat[0].beat_data[153]_reg/SE in the first pass,
-# u_evict_intake.g_entry[49].stored_tile[16]_reg/D in the third), and 3,255
-# spacing markers on M1 and M2 stayed from its first pass to its second,
-# 1,124 of them on M1, where no signal is routed. No session that routes
+# routing stage. A detailed route that keeps the other wires stops on pins
+# that no edit touched but that lost their access point (DRT-1231), and
+# keeps M1 and M2 spacing markers from pass to pass. No session that routes
 # here extracts parasitics, because extraction drops the router's patches.
 
 # CLOCK EDITS

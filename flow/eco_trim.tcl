@@ -1,27 +1,26 @@
 source [file join [file dirname [info script]] timing.tcl]
 
 # LAST SWAPS ON THE ROUTED ECO
-# Run 08 signed off with one port register, u_fill_decoder.next_code[1]_reg,
-# 57.5 ps after the mean clock arrival at SS, against 50 ps: it sits behind
-# five balancing buffers, a leaf and two buffers below its clock gate, and
-# the clock ECO only delays early flops. The first session therefore reads
-# every register on a port path at SS against the mean over all flops, and
-# for each one more than 47 ps away swaps the clock cells above it, nearest
-# first, to a faster threshold if late or a slower one if early, until it
-# is within 47 ps. This session reads the late register 3.3 ps further from
-# the mean than sign-off does (60.8 against 57.5 ps on run 08's layout).
+# The clock ECO only delays early flops, so a port register clocked late,
+# behind the balancing buffers and below a clock gate, can stay over the
+# port skew limit. The first session therefore reads every register on a
+# port path at SS against the mean over all flops, and for each one more
+# than 47 ps away swaps the clock cells above it, nearest first, to a faster
+# threshold if late or a slower one if early, until it is within 47 ps. The
+# limit sits 3 ps inside sign-off's 50 ps because this session reads a late
+# register about 3 ps further from the mean than sign-off does.
 #
-# After the ECO's new route, run 08 missed setup at SS by 20.9 and 7.6 ps at
-# two SRAM data pins, whose HB1xp67 cells drive 6 fF of pin and read 66 ps
-# where the ECO had counted 28, and hold at FF by 0.4 ps on a scan link into
-# a flop behind a new clock buffer. Threshold swaps keep every wire, so they
-# mend such misses without a route. At SS, each endpoint under 3 ps of setup
-# slack gets faster thresholds on its path's cells that drive one load,
-# nearest the endpoint first. At FF, each endpoint under 1 ps of hold slack
-# gets slower thresholds on such cells; where its path has none, the buffer
-# that clocks the endpoint gets a faster one, so that it captures earlier. A
-# last session at SS reads the result, and the swaps are then made on the
-# routed database.
+# The ECO's new route can leave small misses: setup at SS on SRAM data pins,
+# whose HB1xp67 cells drive the SRAM pin's 6 fF where the ECO counted
+# 1.44 fF, and hold at FF on a scan link into a flop behind a new clock
+# buffer, whose net the ECO read without wires. Threshold swaps keep every
+# wire, so they mend such misses without a route. At SS, each endpoint under
+# 3 ps of setup slack gets faster thresholds on its path's cells that drive
+# one load, nearest the endpoint first. At FF, each endpoint under 1 ps of
+# hold slack gets slower thresholds on such cells; where its path has none,
+# the buffer that clocks the endpoint gets a faster one, so that it captures
+# earlier. A last session at SS reads the result, and the swaps are then
+# made on the routed database.
 set step $::env(ECO_STEP)
 set spef $build/5_2_trim_input.spef
 set skew_file $build/reports/5_2_trim_skew_swaps.txt
@@ -154,8 +153,9 @@ proc mend {handle check pin target direction keep} {
 
 # PORT SKEW
 # Registers on port paths: those that an input other than the clock
-# reaches, and those that reach an output. On run 08's layout this gave
-# 2,727 registers, where sign-off counted 2,726.
+# reaches, and those that reach an output. This set holds
+# u_reset_sync.stage1_reg, which sign-off leaves out: rst_n reaches it only
+# at RESETN, on a path under set_max_delay.
 proc port_registers {} {
   set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
   set registers {}

@@ -12,8 +12,8 @@ check_supplies
 # GLOBAL PLACEMENT
 # Timing-driven, and routability-driven because the macro channels and the
 # pass-through band are dense. A one-site pad on each side of every cell keeps
-# room for pin access. Each timing-driven round rebuffers the whole netlist
-# (about six minutes at 80,000 cells), so there is one round, at 30% overflow.
+# room for pin access. Each timing-driven round rebuffers the whole netlist,
+# which takes minutes at this size, so there is one round, at 30% overflow.
 global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {30} \
   -density 0.60 -pad_left 1 -pad_right 1
 

@@ -6,9 +6,7 @@ file mkdir $build/reports
 
 # LAYER ADJUSTMENTS
 # M2 gives about half of its tracks to pin access and to the vias down to the
-# M1 rails. With these figures the first pass left some overflow, which five
-# extra iterations cleared, and M2 ended at 54% and M3 and M4 at about 42% of
-# their derated capacity.
+# M1 rails.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -21,13 +19,11 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $bui
 }
 
 # SETUP REPAIR ON ROUTED ESTIMATES
-# The routed estimates read up to 40 ps worse than placement's, on the
-# plane-fit selectors and the eviction handshake. Setup is repaired here at
-# SS, and hold only in the ECO stage on extracted wires, because a hold
-# repair on these estimates ran for over 15 minutes without closing. Run 05
-# lost 55.6 ps of setup between these estimates and the extracted layout.
-# Path by path the gap was 33.5 ps at the median and 45.5 ps at the 95th
-# percentile, mostly as coupling on long M5 and M6 wires, so repair aims
+# The routed estimates read worse than placement's, on the plane-fit
+# selectors and the eviction handshake. Setup is repaired here at SS, and
+# hold only in the ECO stage on extracted wires, because a hold repair on
+# these estimates runs long without closing. Extracted wires read setup
+# worse again, mostly as coupling on long M5 and M6 wires, so repair aims
 # 45 ps beyond the estimates and leaves the rest to the ECO stage.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
@@ -35,18 +31,16 @@ report_slack "GLOBAL ROUTE routed estimates"
 global_route -start_incremental
 
 # SLEW REPAIR ON ROUTED ESTIMATES
-# Run 06 repaired slew on placement estimates only. Routed, 708 pins read
-# over the 320 ps limit at SS, on 34 nets: buffers driving 58 to 127 loads,
-# inverters and QN scan links over 70 to 108 um. These estimates read the
-# same nets at 223 to 432 ps, and the extracted layout read them up to half
-# as high again: 223 ps here was over 320 ps routed on an INVx1 driving
-# 88 um. Slew is repaired here to 40% below the limit. A maximum wire length
-# of 60 um kept repair_design in its first iteration for over 15 minutes,
-# so wires are left to the slew margin. Setup repair removes no buffer, so
-# that these and the hold buffers of the last stage stay. scan_en is free
-# while slew is repaired: under its case analysis a trial left BUFx2 cells
-# of the scan enable tree driving 38 to 57 loads at up to 508 ps. Slew is
-# repaired again after setup repair, which resizes and rebuffers.
+# Slew repaired on placement estimates alone goes over the 320 ps limit at
+# SS once routed, on buffers with many loads and on long inverter and QN
+# scan links. The extracted layout reads such nets up to half as high again
+# as these estimates, so slew is repaired here to 40% below the limit. With
+# a maximum wire length repair_design stalls in its first iteration, so
+# wires are left to the slew margin. Setup repair removes no buffer, so that
+# these and the hold buffers of the last stage stay. scan_en is free while
+# slew is repaired, because under its case analysis the scan enable tree
+# keeps overloaded BUFx2 cells. Slew is repaired again after setup repair,
+# which resizes and rebuffers.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]

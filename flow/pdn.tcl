@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5, M6 and M7, and a mesh on M8 and M9 spreads the supply. The M9 straps
 # are the block's supply pins.
 # M5 is at 7.2 um rather than 10.8 um to shorten the rail run to each M2-M5
-# stack, which dominated the drop in the dense rows and in the macro channels.
+# stack, which dominates the drop in the dense rows and in the macro channels.
 # M8 shares the M6 pitch, and each M8 pair straddles an M6 pair, so M7 only
 # carries current about 1.4 um between them. With this offset the first VSS
 # strap hangs 0.7 um below the core into the die margin, and the last VDD

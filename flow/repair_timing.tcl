@@ -31,10 +31,9 @@ if {$corner eq "SS"} {
 # before the flops that launch its enable. Each gate whose enable still
 # misses after setup repair gets BUFx4 stages at its clock input, one for
 # every 25 ps of the miss and at most four, which delays its flops by the
-# same amount. In run 06 the stages were chosen at the tree, before repair:
-# 167 went on 72 gates, whose enables all read +9 to +186 ps at SS once
-# routed, and three stages on u_fill_request.g_table[20]'s gate put its port
-# registers 85 ps after the mean arrival that the port budgets count from.
+# same amount. Stages chosen at the tree, before repair, go on gates whose
+# enables meet once repaired, and can clock a gate's port registers far
+# later than the mean arrival that the port budgets count from.
 proc insert_delay_chain {gate count} {
   global added
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -81,8 +80,8 @@ if {$corner eq "SS"} {
 # scan_en is left free, so the shift paths from QN to SI are repaired too.
 # The margin covers the step from placement estimates to extracted wires.
 # The platform bars the HB delay cells with the other fractional cells, but
-# they are freed here. With buffers alone, run 04's repair stalled at -51 ps
-# after 17,428 buffers.
+# they are freed here, since hold repair with buffers alone stalls short of
+# the margin.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose

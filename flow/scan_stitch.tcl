@@ -3,15 +3,14 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_2_global_place
 
 # CHAINS BY CLOCK GROUP
-# A link between two clock-gate groups crosses their clock skew, and in run 05
-# such links were nearly all of the 14,582 hold misses before repair. Each
-# chain therefore runs through whole groups: the groups (flops behind one
-# gate, or all ungated flops) are sorted west to east by their centre and cut
-# into 16 chains of equal count. Within its strip a chain starts at its
-# scan_in pin on the south edge, climbs north through the groups in the half
-# away from its pins and comes back south through the other half to its
-# scan_out pin. Each link runs from QN to SI, so a shift inverts the data at
-# every stage.
+# A link between two clock-gate groups crosses their clock skew and is the
+# usual hold miss of the shift paths. Each chain therefore runs through whole
+# groups: the groups (flops behind one gate, or all ungated flops) are sorted
+# west to east by their centre and cut into 16 chains of equal count. Within
+# its strip a chain starts at its scan_in pin on the south edge, climbs
+# north through the groups in the half away from its pins and comes back
+# south through the other half to its scan_out pin. Each link runs from QN
+# to SI, so a shift inverts the data at every stage.
 set chains 16
 set groups [dict create]
 foreach inst [[block] getInsts] {
@@ -33,8 +32,8 @@ proc centre {items index} {
 }
 
 # Inside a group the chain goes from each flop to the nearest one left,
-# starting next to where the last group ended. Sorted by one coordinate
-# alone, the links of run 06's first try averaged 15.5 um.
+# starting next to where the last group ended. An order by one coordinate
+# alone gives links about twice as long.
 proc nearest_path {items start} {
   lassign $start x y
   set path {}

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # ONE CORNER A SESSION
-# Port budgets count from a register's clock pin. With two corners loaded,
-# OpenSTA read the worst port hold path of run 05 32 ps better than sign-off
-# did with one, so every timing session after the tree loads one corner.
+# Port budgets count from a register's clock pin. With two corners loaded
+# OpenSTA mixes their clock latencies and reads port paths unlike sign-off,
+# which loads one, so every timing session after the tree loads one corner.
 proc load_corner {corner} {
   foreach library $::env(${corner}_LIBS) {
     read_liberty $library
