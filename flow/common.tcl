@@ -148,6 +148,18 @@ proc is_flop_to_swap {inst} {
   return [expr {[string match DFFHQN* $name] && ![string match u_reset_sync.* [$inst getName]]}]
 }
 
+# PIN ACCESS
+# With several threads pin_access lists an instance's access patterns in an
+# order that differs between runs, and the detailed router reads them. With
+# one thread the patterns repeat exactly, in about 30 s. The router is run
+# with -no_pin_access after it, so that it keeps them instead of finding
+# its own with eight threads.
+proc access_pins {} {
+  set_thread_count 1
+  pin_access
+  set_thread_count $::threads
+}
+
 # LEGALIZATION
 # One free site to the right of every cell, because on abutted cells the M1
 # pins of neighbours compete for their access vias on M2.

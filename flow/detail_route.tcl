@@ -9,7 +9,9 @@ if {![grt::have_routes]} {
 # DETAILED ROUTING
 set drc_report $build/reports/5_2_route_drc.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
+access_pins
 detailed_route \
+  -no_pin_access \
   -output_drc $drc_report \
   -drc_report_iter_step 10 \
   -verbose 1

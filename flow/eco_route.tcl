@@ -86,7 +86,8 @@ proc eco_route {label} {
   set nets [lmap net [[block] getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
   puts "ECO $label: [destroy_wires $nets] nets lose their wires"
   set drc_report $::build/reports/5_2_${label}_drc.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  access_pins
+  detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]

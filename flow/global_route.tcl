@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # GLOBAL ROUTING
-pin_access
+access_pins
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose} message]} {
   write_db $build/5_1_global_route_failed.odb
   stop "global routing failed: $message"
