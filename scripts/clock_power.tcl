@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] extracted.tcl]
 
 # LIBRARIES AND DESIGN
 # The libraries, SDC, parasitics and activity are read as scripts/power.tcl
@@ -153,40 +154,7 @@ if {![dict size $flops]} {
 }
 
 # PARASITICS
-if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
-  stop "read_spef cannot read $::env(CHECK_SPEF): $message"
-}
-
-# A driver that the SPEF leaves out is allowed only when its net has no load.
-utl::redirectStringBegin
-report_parasitic_annotation -report_unannotated
-set text [utl::redirectStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-  stop "report_parasitic_annotation gave no count of unannotated drivers"
-}
-set loaded {}
-foreach line [split $text \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  if {$driver ne ""} {
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      lappend loaded $name
-    }
-    continue
-  }
-  set port [[block] findBTerm $name]
-  if {$port eq "NULL"} {
-    stop "report_parasitic_annotation lists '$name', which is no pin or port"
-  }
-  if {[$port getNet] ne "NULL" && [llength [lsearch -all -inline [lmap iterm [[$port getNet] getITerms] {$iterm isInputSignal}] 1]]} {
-    lappend loaded $name
-  }
-}
-if {[llength $loaded]} {
-  stop "[llength $loaded] drivers with loads have no parasitics in $::env(CHECK_SPEF): [lrange $loaded 0 4]"
-}
+set unannotated [read_extracted $::env(CHECK_SPEF)]
 puts "CLOCK_POWER parasitics $::env(CHECK_SPEF), $unannotated drivers without parasitics, none with loads"
 
 # ACTIVITY
