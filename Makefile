@@ -98,7 +98,7 @@ $(BUILD)/3_2_global_place.odb: $(STAMPS)/global_place.sum
 	$(call openroad_stage,global_place)
 
 scan_stitch: $(BUILD)/3_3_scan_stitch.odb
-scan_stitch_inputs := $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
+scan_stitch_inputs := $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl flow/clock_gates.tcl flow/clock.tcl $(COMMON) $(SDC)
 $(BUILD)/3_3_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call openroad_stage,scan_stitch)
 

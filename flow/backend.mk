@@ -34,7 +34,7 @@ endef
 backend: views
 
 cts: $(BUILD)/4_1_cts.odb
-cts_inputs := $(BUILD)/3_4_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
+cts_inputs := $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/clock.tcl $(COMMON) $(SDC)
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call backend_stage,cts,,cts)
 
@@ -44,6 +44,7 @@ $(BUILD)/4_2_repair.odb: $(STAMPS)/repair.sum
 	$(call backend_stage,repair_timing,REPAIR_CORNER=SS,repair_SS)
 	$(call backend_stage,repair_timing,REPAIR_CORNER=FF,repair_FF)
 	$(call backend_stage,repair_timing,REPAIR_CORNER=TT,repair_TT)
+	$(call backend_stage,repair_timing,REPAIR_CORNER=confirm,repair_confirm)
 
 global_route: $(BUILD)/5_1_global_route.odb
 global_route_inputs := $(BUILD)/4_2_repair.odb flow/global_route.tcl $(TIMING) $(SDC)
