@@ -151,10 +151,13 @@ $(VIEWS)/dtc.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # CLOCK TREE
-# The tree's skew and insertion delay at each corner, on the final database
-# with its extracted parasitics once it exists, else on the repaired tree.
+# The tree at each corner, on the final database with its extracted
+# parasitics once it exists, else on the global route with its routed
+# estimates, else on the repaired tree.
 ifneq ($(wildcard $(BUILD)/6_final.spef),)
 TREE_INPUT := CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef
+else ifneq ($(wildcard $(BUILD)/5_1_global_route.odb),)
+TREE_INPUT := CHECK_DB=$(BUILD_DIR)/5_1_global_route.odb CHECK_PARASITICS=global_route
 else
 TREE_INPUT := CHECK_DB=$(BUILD_DIR)/4_2_repair.odb
 endif

@@ -267,8 +267,10 @@ set mean [report_arrivals "built"]
 # the mean once its gate has no size left in that direction.
 # Any of them, or a tap, whose loads read a slew over slew_limit at SS
 # steps up first, since the clock pins must stay under 60 ps at TT. Below
-# BUFx2 the steps are HB delay cells, for small groups that a BUFx2 still
-# clocks early.
+# BUFx2 a stand-in steps to HB delay cells, for small groups that a BUFx2
+# still clocks early. A leaf never does, because an HB cell that drives a
+# dozen flops passes the slew limit on placement estimates and breaks it
+# once routed.
 set balance_limit 8.0
 set slew_limit 45.0
 set ladders {
@@ -290,6 +292,9 @@ proc output_slew {inst} {
 proc size_step {inst direction} {
   regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {} size
   foreach ladder $::ladders {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set ladder [lsearch -all -inline -not -glob $ladder HB*]
+    }
     set index [lsearch -exact $ladder $size]
     if {$index < 0} continue
     set next [expr {$index + $direction}]

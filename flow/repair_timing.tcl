@@ -235,7 +235,9 @@ if {$step eq "SS"} {
     foreach name $names {
       if {$name eq ""} continue
       set driver_pin [get_pins -quiet $name/Y]
-      if {$driver_pin eq ""} continue
+      if {$driver_pin eq ""} {
+        stop "$name, a delay cell of the $session session, is not in the database"
+      }
       foreach pin [get_fanout -from $driver_pin -flat -endpoints_only] {
         if {[string first / [get_full_name $pin]] < 0 && [get_property $pin direction] ne "output"} continue
         set slack [get_property $pin slack_max]
@@ -256,6 +258,9 @@ if {$step eq "SS"} {
     puts [format "REPAIR confirm   %s %.1f ps, %s ps before hold repair" $name $slack $before]
   }
   puts "REPAIR confirm: [dict size $failing] endpoints with delay cells fail setup at SS, $lost of them met it before hold repair"
+  if {[dict size $failing]} {
+    stop "[dict size $failing] endpoints with delay cells fail setup at SS"
+  }
 }
 
 # REPORTS
