@@ -208,13 +208,34 @@ proc repair_hold {} {
   }
   close $handle
   puts "REPAIR $step [llength $short] endpoints under the hold margin, $added delay cells, [llength $alone] left short"
+
+  # Only the new cells move in legalization, so that no long path's cells
+  # are pushed aside to make room for them.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   legalize "repair at $step"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # FF goes first, since it needs the most delay, and its cells cover much of
 # what SS and TT need. Each session writes back the SS slack that its cells
-# used, so the next one sees it.
+# used, so the next one sees it. Setup is repaired again once its buffers
+# are legalized, because legalization near the SRAM inputs takes setup that
+# the slack file would otherwise hand out.
 if {$step eq "SS"} {
+  legalize "setup repair at SS"
+  estimate_parasitics -placement
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100
+  legalize "setup repair after legalization"
+  report_slack "REPAIR SS setup after legalization"
   write_slack_file
   file copy -force $slack_file $slack_file.before
 } elseif {$step in {FF TT}} {
