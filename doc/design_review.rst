@@ -154,3 +154,91 @@ Cases found later
        (interface requirement), and the bench tests with a memory latency
        longer than the sweep.
      - bench run ``reset_mx``
+
+Findings of the release 1.1 review
+----------------------------------
+
+The plan for release 1.1 (a new clock tree and hold repair, with the same
+function and outline) was reviewed before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-14
+     - Hold repair in a session with only FF loaded cannot see setup at SS.
+       A delay cell that mends a small hold miss at FF costs about twice its
+       FF delay at SS, so an endpoint with a long path as well ends below
+       its setup margin.
+     - high
+     - The SS session writes the setup slack of every cell input. The FF
+       and TT sessions place each delay cell at the pin of the hold path,
+       nearest the endpoint, whose SS slack pays for it with the margin
+       left, and an SS session after them confirms.
+     - the ``confirm`` session of ``repair_timing.tcl``, which counts the
+       endpoints that got a delay cell at FF or TT and fail setup at SS (run
+       11: 0)
+   * - DR-15
+     - A lower insertion delay moves every port against the chip, whose tree
+       is balanced to the block's insertion.
+     - high
+     - The integration notes and the Liberty views give the insertion of
+       each release at SS, TT and FF, and the chip's tree is balanced again
+       before 1.1 replaces 1.0.
+     - ``make views`` on 1.1, with the clock-tree path figures of its
+       Liberty compared with 1.0's in the run record (open until 1.1 is
+       routed)
+   * - DR-16
+     - A register on an SRAM input adds a cycle to the update loop, and the
+       forwarding sized for 1.0 misses a write.
+     - high
+     - No cycle of the design changes. The only RTL change admitted is a
+       copy of a register whose fanout a path report names.
+     - the locked testbench, and sign-off's equiv and rtl checks on 1.1
+       (open until 1.1 is routed)
+   * - DR-17
+     - The cell target does not follow from the delay cell target.
+     - low
+     - The target is 94,500 cells with no more clock buffers than 1.0, and
+       cells are counted by class on 1.0 and on 1.1.
+     - ``scripts/clock_power.tcl`` counts cells by class (run 11 gives the
+       counts of 1.0)
+   * - DR-18
+     - An SRAM clock set ahead by the setup slack of its worst input leaves
+       no setup margin, and buys less hold at FF than it costs at SS.
+     - low
+     - Each SRAM's interval is its worst input's SS setup slack less the
+       release's margin and the step from global-route estimates to
+       extraction. The hold it buys is read at FF, and delay cells make up
+       the rest.
+     - ``make clock_tree_report``: setup and hold at every SRAM input, at SS
+       and FF
+   * - DR-19
+     - Gate copies made after the chains are ordered leave scan links
+       between copies across the H-tree's centre.
+     - low
+     - Copies are made after global placement and before the chains are
+       stitched. A chain runs through one copy's flops at a time and visits
+       the copies of a region together.
+     - ``make clock_tree_report``: scan links by the level of the last
+       clock cell that both flops share, and the count above a region tap
+   * - DR-20
+     - Ungated port registers arrive one gate stage early, below the 10th
+       percentile where the spread figure cannot see them.
+     - low
+     - The ungated flops of each region hang on a stand-in buffer at the
+       gate stage, and port skew is met as the tree is built.
+     - ``make clock_tree_report``: every port register against the mean, by
+       edge, at SS and FF
+   * - DR-21
+     - The enable budget left out the gate: a flop that launches an enable
+       is one gate and one leaf below the gate's clock.
+     - low
+     - Enable paths are budgeted with both stages and their derate.
+     - ``make clock_tree_report``: every clock gate enable check at SS,
+       sorted by slack

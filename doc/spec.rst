@@ -459,48 +459,136 @@ are 1 by case analysis and the clock period is 5 ns.
 Clock tree
 ~~~~~~~~~~
 
-The tree drives 17,499 flops, 437 clock gates and the seven SRAMs from one
-port. It has two parts. The upper part takes ``clk`` from the south edge to
-the 437 gates and to the 316 ungated flops across the whole core, and the
-lower part fans each gate out to its own 4 to 544 flops. Each scan chain runs
-through whole gate groups in turn, so that few scan links cross two groups.
+The tree is built by ``flow/cts.tcl`` as a fixed structure, not by the
+tree builder. It drives 17,499 flops, 545 clock gates and the seven SRAMs.
+A BUFx12 beside the clock pin and a BUFx16f at the centre of the core form
+the trunk. Three levels of buffers, alternately across and along the core,
+and the taps at the centres of 16 regions of 62 x 42 um form an H-tree.
+Each region's gates hang on BUFx12 taps at its centre, at most eight loads
+a tap, and each gate sits at the centre of its flops and drives BUFx4
+leaves of at most 12 flops each. Every flop is therefore eight stages from
+the port.
 
-We size the insertion delay at SS from the measured stage delays of this
-floorplan. A BUFx12 stage with its share of the H-tree's wire takes 35 to
-45 ps, the clock port's driver about 35 ps, the gate about 30 ps, and a
-BUFx4 leaf about 45 ps.
+===========================  ======  ===========  ===============
+part                         stages  SS budget    SS at the tree
+===========================  ======  ===========  ===============
+port and its driver          1       35 ps        4 ps
+trunk to the centre          2       70 ps        92 ps
+H-tree to the region taps    4       140 ps       168 ps
+clock gate                   1       30 ps        31 ps
+leaf                         1       45 ps        42 ps
+total at a gated flop                320 ps       337 ps
+===========================  ======  ===========  ===============
 
-=============================  ======  ==========
-part                           stages  SS ps
-=============================  ======  ==========
-port and its driver            1       35
-upper tree to the gates        4 to 5  160 to 200
-clock gate                     1       30
-lower tree, BUFx4 at the leaf  2 to 3  90 to 135
-total at a gated flop                  315 to 400
-=============================  ======  ==========
+The last column gives the mean stage delays with their wires on placement
+estimates (run 11), and the mean arrival at the flops is 344 ps there. The
+trunk, whose first stage drives 83 um of wire, and the taps, which drive up
+to eight gates across a region, are slower than the budget. The port's
+driver is the SDC's, outside the block. The target is a mean of at most
+350 ps at SS, with the 10th to 90th percentile of the flops' arrivals
+within 60 ps.
 
-The ungated flops and the SRAMs are balanced against that by the delay
-buffers that the tree builder adds. A leaf buffer whose flops spread so far
-that their clock slew would pass 40 ps at SS on placement estimates is
-copied, and the copy hangs beside it on the same net, so a copy adds no
-stage. A gate's enable is launched by flops that arrive about 180 ps after
-the gate; a gate whose enable cone still misses setup after repair is
-clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
-enable and no gate needed them. On the routed layout, the clock ECO gives
-the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
-their own. A flop that arrives more than 50 ps before the mean at SS, the
-reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
-for each 30 ps by which it is more than 20 ps early. After the ECO's route,
-a trim stage reads every register on a port path at SS; for one more than
-47 ps from the mean, the clock cells above it, nearest first, take a faster
-threshold if it is late or a slower one if it is early, with no new wire.
-The block should therefore reach a mean
-insertion of about 400 to 470 ps at SS,
-with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
-SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
-50 ps input hold. ``make clock_tree_report`` measures the tree at each
-corner.
+* A gate whose flops span several regions gets a copy in each region that
+  holds at least 24 of them, and a part of more than 96 flops is cut again.
+  The copies are made after global placement and before the chains are
+  stitched, so each chain runs through one copy's flops at a time and
+  visits the groups of a region together. Synthesis gives 437 gates and the
+  copies bring them to 545.
+* A gate is sized by its leaves (ICGx2 up to two, ICGx3 up to four, ICGx4
+  up to six, ICGx5 beyond). Every ICG size has the same clock input. A leaf
+  whose flops spread over more than 30 um (half the perimeter of their box)
+  is cut in two, so a scattered group gets more leaves.
+* The ungated flops of a region (316 in all, the port registers of the
+  handshakes among them) hang on a BUFx4 that stands in for the gate stage,
+  so that they arrive with the gated flops.
+* After the tree is built, each gate, stand-in and leaf whose flops arrive
+  more than 8 ps from the mean steps one size, in up to four rounds. A cell
+  whose loads read a slew over 45 ps at SS steps up first, since the clock
+  pins must stay under 60 ps at TT. Below BUFx2 a stand-in steps to HB
+  delay cells, for small groups that still arrive early, and a leaf never
+  does.
+* Port skew is met as the tree is built. Every register on a port path must
+  stay within 50 ps of the mean at every corner.
+
+The SRAMs hang on the register tree. Each clock pin gets a BUFx12 beside it
+on a tap or stand-in net, never on the H-tree's long wires, with a BUFx4
+ahead of it where no net has the right arrival. Each SRAM is clocked ahead
+of the mean by an interval set for its macro: its worst input's setup slack
+at SS on release 1.0's extracted layout, less a setup margin of 10 ps and
+15 ps for the step from global-route estimates to extraction (the 5th
+percentile of that step on release 1.0). The hold that the interval buys is
+read at FF, and delay cells make up the rest. The taps cannot give more
+than about 60 ps, so larger intervals are met as far as they allow.
+
+=====================================  ==============  ==============
+SRAM                                   interval, ps    at the tree, ps
+=====================================  ==============  ==============
+``u_evict_staging.u_bank0``            63              59
+``u_evict_staging.u_bank1``            75              42
+``u_evict_staging.u_bank2``            90              46
+``u_fill_staging.g_macro[0]``          42              46
+``u_fill_staging.g_macro[1]``          0               2
+``u_meta_cache.u_code_ram``            94              39
+``u_meta_cache.u_tag_ram``             94              39
+=====================================  ==============  ==============
+
+A gate's enable is launched by flops one gate and one leaf below the gate's
+clock, about 75 ps at SS, so an enable path has the period less those two
+stages with their 5% derate and the 30 ps setup uncertainty. A gate whose
+enable cone still misses after repair has its cone placed closer or the gate
+copied nearer, rather than its clock delayed.
+
+``make clock_tree_report`` measures the tree at each corner: the flops'
+arrivals and their percentiles, the SRAM clocks, every port register by the
+edge of its ports, setup and hold at every SRAM input, every clock gate
+enable sorted by slack, and the scan links by the level of the last clock
+cell that both of their flops share.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, after the tree, one corner a session. Setup is
+repaired at SS first. Hold is then repaired at FF, which needs the most
+delay and whose cells cover much of what the other corners need, then at
+TT, and a last SS session repairs what is left at SS and confirms. The hold
+margin is 5 ps, because from placement estimates to the extracted layout
+hold moved by less than 5 ps at 99% of release 1.0's endpoints within 20 ps
+of a miss.
+
+The FF and TT sessions cannot see SS setup, so the SS session writes the
+setup slack of every cell input after setup repair (repaired again once
+its buffers are legalized), each later session
+writes back what its cells used, and the last session reads it again from
+the layout. Each endpoint under the hold margin gets delay cells one at a
+time, each at the pin of its hold path nearest the endpoint whose SS slack
+pays for the cell and leaves 20 ps. The cell takes a load pin of its own
+and sits beside that pin's cell, so a short branch is delayed without the
+long path that meets it at a later gate. Only the new cells move when they
+are legalized. An SRAM pin, which loads 5 fF, is never the place, because
+the costs are read from the Liberty tables at a cell input's load.
+
+===========  ============  =========  =========  =========
+cell         SS cost, ps   SS gain    TT gain    FF gain
+===========  ============  =========  =========  =========
+HB1xp67      28            24         18         13
+HB2xp67      43            34         27         20
+HB3xp67      60            44         35         26
+HB4xp67      79            56         44         32
+===========  ============  =========  =========  =========
+
+A pin that ``func`` does not time for setup lies on the scan enable's tree,
+whose setup is timed only in ``shift`` at 5 ns, and it is given 1 ns of
+room. The confirming session counts the endpoints reached by a delay cell
+that fail setup at SS, and the flow stops unless that count is 0.
+
+Routing
+~~~~~~~
+
+Pin access runs with one thread ahead of global routing, detailed routing
+and the ECO's route, and the detailed router keeps what it found. With
+eight threads the access patterns of an instance come in an order that
+differs between runs. Whether the detailed router itself repeats exactly at
+a fixed thread count has not been shown by two routes of one database.
 
 Power grid
 ~~~~~~~~~~

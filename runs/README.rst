@@ -110,9 +110,29 @@ parasitics. Area is the standard cell and macro area that
      - 0 at global route
      - 0 after pass 6
      - 23,483 (57%) final
+   * - 10
+     - 1d6818f
+     - release 1.0 (8e591c0) from an empty build folder in a fresh clone, through sign-off
+     - RUN10_WNS
+     - RUN10_TNS
+     - RUN10_HOLD
+     - 0 at global route
+     - 0 after pass 6, the same markers as run 07 at every pass
+     - RUN10_AREA
+   * - 11
+     - 1d6818f
+     - release 1.1's tree and hold repair on 1.0's global placement, to global routing (scratch folders)
+     - +1.7 after repair; -70.2 on routed estimates, +29.8 after the global route repair
+     - 0.0 at global route
+     - +6.4 SS after repair; +1.1 SS, -3.7 TT, -19.8 FF on routed estimates
+     - 0 at global route
+     - not run
+     - 22,688 (55%) at global route
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
 ``05_clock_groups_and_hold.rst`` (runs 05a and 05),
 ``06_tree_scan_order_and_corners.rst``, ``07_release.rst``,
-``08_clock_and_hold_eco.rst``, ``09_port_skew_trim.rst``.
+``08_clock_and_hold_eco.rst``, ``09_port_skew_trim.rst``,
+``10_release_1_0_from_an_empty_folder.rst``,
+``11_tree_and_hold_to_global_route.rst``.

@@ -12,15 +12,24 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 09 (drawn the same as run 08's, since run 09's threshold swaps move no cell): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
-## Targets and results
+## Releases
 
-The design is **signed off** and released as **1.0** at commit 8e591c0
-(RTL of commit 1d6818f, `LANES` = 32).
+| release | commit | verdict | run |
+|---|---|---|---|
+| 1.0 | 8e591c0 (RTL of 1d6818f, `LANES` = 32) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09 |
+| 1.1 | in progress on this branch | not signed off: the new tree and hold repair are built to global routing only | 11 |
 
-Run 09 is the latest run. It repeats the trim stage of commit 0e2c509 on
-run 08's ECO, which adds a rule for port skew. It ran in the clean clone
-and build folder of runs 07 and 08, whose content stamps kept every earlier
-stage.
+`make signoff` at 8e591c0 builds release 1.0 again. The branch after it
+carries release 1.1's flow, so a `make signoff` here builds 1.1, whose
+routing stages have not been run. Unless a row says otherwise, every figure
+below is release 1.0's, from run 09.
+
+## Release 1.0
+
+The design is **signed off** and released as **1.0** at commit 8e591c0.
+Run 09 repeats the trim stage of commit 0e2c509 on run 08's ECO, which
+adds a rule for port skew. It ran in the clean clone and build folder of
+runs 07 and 08, whose content stamps kept every earlier stage.
 
 | run | command | commit | verdict |
 |---|---|---|---|
@@ -67,6 +76,33 @@ stage.
 | coverage | 90% of lines and branches | coverage passes (99.8% lines, 99.3% branches) |
 | mutants | 85% of 30, 70% of 20 more in control logic | mutants passes |
 
+### Release 1.0 from an empty build folder (run 10)
+
+Run 10 builds commit 8e591c0 in a fresh clone into an empty build folder
+with `make signoff THREADS=14`. Through detailed routing it repeats run 07:
+the repaired database has the same bytes, global routing the same figures
+and guides, and every pass of the detailed router the same markers, and the
+routed layout writes the same DEF. RESULT_RUN10
+
+## Release 1.1
+
+Release 1.1 rebuilds the clock tree and the hold repair with the same RTL,
+outline, macros and pins (specification, Clock tree and Hold repair). It is
+built to global routing (run 11), from release 1.0's global placement, in
+scratch folders; nothing of it is routed in detail yet.
+
+| figure | 1.0 (run 09) | 1.1 target | 1.1 so far (run 11) |
+|---|---|---|---|
+| mean insertion at SS | 455.2 ps extracted; 485.2 ps on routed estimates at global routing | at most 350 ps | 356.7 ps on routed estimates at global routing; 343.5 ps at the tree on placement estimates |
+| 10th to 90th percentile at SS | 63.2 ps | at most 60 ps | 25.6 ps at global routing |
+| delay cells for hold | 7,554 | at most 3,800 | 2,641 after repair, all from the FF session; the ECO's are not known |
+| cells in the final netlist | 98,253, 3,893 of them clock buffers | at most 94,500, no more clock buffers than 1.0 | 91,315 at global routing (1.0: 98,085), with 2,086 cells on clock nets (1.0: 3,874) |
+| sustained power at TT (`make check-power`) | 29.90 mW | at most 27.0 mW | not measured: needs the routed layout |
+| idle and fill only | 11.4% and 21.0% | at most 15% and 40% | not measured |
+| clock stages after routing | three | none | not yet removed from the flow; the tree meets port skew as built |
+| ECO route | the whole block | the touched nets | not changed yet |
+| setup at SS, hold at FF | +7.4 ps and +1.5 ps | no worse | on routed estimates at global routing: setup +29.8 ps at SS; hold +1.1 ps at SS, -3.7 ps at TT, -19.8 ps at FF, at the write data of one fill staging SRAM, left to the ECO |
+
 ## Status
 
 The RTL is frozen at commit 1d6818f with `LANES` = 32. The outline is fixed
@@ -79,57 +115,57 @@ Closed:
 - The full RTL, with the specification, the interface document, the
   integration notes, the reference model, two Murphi models of the ordering
   protocol (`make model`, no counterexample) and a self-checking testbench
-  that passes with coverage and mutants in CI.
+  that passes with coverage and mutants in CI. The testbench and its cases
+  are locked as released in 1.0, and `signoff lock` passes.
 - The flow from synthesis to the GDS and the hand-off views (`make views`),
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes.
-- Sign-off: `SIGNOFF PASS` at commit 0e2c509 (run 09), and release 1.0 at
+- Release 1.0: `SIGNOFF PASS` at commit 0e2c509 (run 09), released at
   8e591c0.
-- Port skew (run 09). The trim stage reads every port register at SS. One
-  more than 47 ps from the mean gets faster or slower clock cells above it.
-  Four swaps took `u_fill_decoder.next_code[1]_reg` from +60.8 to under
-  +47 ps on the stage's reading. Sign-off now reads 42.4 ps at SS, on an
-  early register.
-- Hold, in both modes at every corner (runs 08 and 09). After detailed routing the
-  ECO reads the extracted layout one corner a session, swaps thresholds,
-  and gives each endpoint still short a delay cell, then routes the block
-  again from its guides. A trim stage mends what that route left by
-  threshold swaps alone.
-- Clock slew at TT (run 08): the clock ECO gives the far loads of each leaf
-  over 60 ps a buffer of their own; the worst pin now reads 58.8 ps.
-- Early port registers: the clock ECO delays flops more than 50 ps before
-  the mean at SS; run 07's early `u_evict_intake.in_data[274]_reg` is now
-  within the limit.
-- Data slew (run 06's 708 pins over 320 ps): slew is repaired on routed
-  estimates after global routing, 40% below the limit.
-- The floorplan check, its failure test and `signoff run --early` in CI.
+- Routing that repeats: `pin_access` runs with one thread before each
+  router, which keeps its result (run 10's record).
+- Release 1.0 measured for 1.1 (run 11): delay cells by the endpoint that
+  they serve, cells by class, and the clock power of the sustained run by
+  part of the tree (`scripts/hold_census.tcl`, `scripts/clock_power.tcl`).
+- The register between the trim stage's 2,727 port registers and
+  sign-off's 2,726 is `u_reset_sync.stage1_reg`. `rst_n` reaches it only at
+  its clear pin, under a maximum delay, and sign-off leaves out the ends of
+  such paths. `make clock_tree_report` now counts port registers as
+  sign-off does.
 - The project's own checks, each with a failure test (`make checks`): scan
   shift through all 16 chains, the four-state reset run, clock gating and
   SLVT share, utilization, power and the clock slew rule of the SDC.
 
 Open:
 
-- The ECO's first routes kept the other wires and failed: the detailed
-  router stopped on untouched pins without access points (DRT-1231) and
-  kept 3,255 spacing markers on M1 and M2. The ECO therefore routes the
-  whole block again, which takes about as long as detailed routing.
-- Margins are thin: hold at FF is +1.5 ps, setup at SS is +7.4 ps, and
-  port skew at SS is 42.4 ps against 50 ps.
-- The trim stage finds 2,727 port registers, and sign-off counts 2,726. The
-  register in between was not traced.
+- Release 1.1 is built only to global routing (run 11), in scratch
+  folders from 1.0's global placement. Its detailed routing, ECO,
+  extraction, views and sign-off have not run, so no 1.1 figure is final.
+- On 1.1's routed estimates, hold misses by 19.8 ps at FF and 3.7 ps at TT
+  on the write data of `u_fill_staging.g_macro[1]`, whose clock is 7 ps
+  behind the mean. Global routing's setup repair speeds gates that the
+  short and long paths share. The ECO must mend them.
+- The ECO stages are still release 1.0's: the clock ECO and the trim
+  stage's clock swaps stay in the flow, and the ECO routes the whole block
+  again. Release 1.1 plans neither.
+- The SRAM clock intervals of four macros (the three eviction banks and the
+  metadata macros) are 42 to 47 ps where 75 to 94 ps were derived, because
+  the taps give no earlier net near them.
+- 263 of 17,497 scan links share no clock cell below the H-tree: a region's
+  gates are split over several taps, and the chains are not ordered by tap.
+- `pin_access` with one thread takes about 9 min on 1.1's design at each of
+  three routing stages, against 30 s on 1.0's repaired database. The cause
+  was not found.
+- Whether the detailed router repeats exactly at a fixed thread count has
+  not been shown by two routes of one database. Run 10 repeated run 07 at
+  every pass, while an earlier empty-folder build of e41bcbb did not.
+- Margins of release 1.0 are thin: hold at FF is +1.5 ps, setup at SS is
+  +7.4 ps, and port skew at SS is 42.4 ps against 50 ps.
 - `u_plane_fit.trial_step[0]` drives 1,845 loads. Setup is met without an
   RTL change; copies of that flop are not made.
 - `flow/eco_route.tcl` repeats the marker count and routed checks of
   `flow/detail_route.tcl`, and `flow/eco_trim.tcl` some of the path reading
-  of `flow/eco.tcl`; merging them would redo detailed routing or the ECO.
-- The release comes from the clean clone of run 07, whose build folder
-  started empty. Content stamps then redid each stage whose inputs changed:
-  the ECO stages in run 08 and the trim stage and later stages in run 09.
-  A fresh clone built into an empty folder up to global routing gave the
-  same bytes for every database through timing repair. The global route
-  database matched in its DEF and its guides (run 09's record).
-  Detailed routing and the ECO were not built again; at about 3 h 45 min
-  they did not fit in the run.
+  of `flow/eco.tcl` and the clock walk of `scripts/clock_tree_report.tcl`.
 
 ## Layout of the repository
 
@@ -166,7 +202,10 @@ also needs rumur (Debian package `rumur`).
 | `make final` | the back end to the routed, filled and extracted database and the GDS, with the ECO stages (`eco_clock`, `eco`, `eco_trim`) between detailed routing and fill (`ECO=0` leaves them out) |
 | `make views` | the hand-off views in `build/dtc/views`: GDS, LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF and SDC, with the final timing of each mode and corner |
 | `make checks` | the project's own checks on the final database; `make checks-bad` runs their failure tests |
-| `make clock_tree_report` | skew and insertion delay of the tree at each corner |
+| `make clock_tree_report` | the tree at each corner: arrivals and their percentiles, the SRAM clocks, port registers by edge, setup and hold at the SRAM inputs, clock gate enables (into `build/dtc/reports`) and scan links by the clock cell that their flops share; on the final database with its SPEF, else on the global route with routed estimates, else on the repaired tree |
+| `make repair-confirm-bad` | the failure test of hold repair's confirming session: a delay cell at the worst setup endpoint must stop it |
+| `CHECK_DB=... CHECK_SPEF=... openroad -exit scripts/hold_census.tcl` | delay cells by the endpoint class that each serves, at FF, on an extracted database |
+| `CHECK_DB=... CHECK_SPEF=... CHECK_VCD=... openroad -exit scripts/clock_power.tcl` | cells by class and the clock power of a workload by part of the tree, at TT (`CHECK_POWER_MW` and `CHECK_CELLS` set totals that it must reproduce) |
 | `make unit-size` | the cells, flops and area of each unit from the synthesized netlist, as in the specification |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off run beside the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off run |
 
