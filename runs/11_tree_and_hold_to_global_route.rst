@@ -118,6 +118,10 @@ Trials, each judged at the tree or after repair on placement estimates:
   SS session now repairs setup again after legalization, and the hold
   sessions move only their own cells: no endpoint with a delay cell fails
   SS setup.
+* Taps that take a region's gates in the order of the scan chains, rather
+  than by place, cut the scan links that share no clock cell below the
+  H-tree from 263 to 173, but hold repair then needed 3,072 delay cells
+  instead of 2,641. The taps stay by place.
 * A BUFx24 trunk and BUFx16f taps gave a mean of 345.4 ps against 344.0,
   so the trunk and taps stay BUFx12.
 * HB delay cells as leaves balanced small groups on placement estimates,

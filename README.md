@@ -50,7 +50,7 @@ runs 07 and 08, whose content stamps kept every earlier stage.
 | setup | 1.000 ns in `func`, 5.000 ns in `shift` | +7.4 ps at SS, +135.6 ps at TT, +188.1 ps at FF in `func`; `shift` +4.007 ns at SS |
 | hold | met at every corner | +19.8 ps at SS, +7.5 ps at TT, +1.5 ps at FF in `func` and `shift` |
 | setup and hold uncertainty | 30 ps and 8 ps, OCV 5% (10% on SRAMs) | in the SDC; the sdc, exceptions and constrained checks pass |
-| clock tree | built, propagated; mean insertion about 400 to 470 ps at SS, 10th to 90th percentile within 100 ps (specification, Clock tree) | 406.0 to 555.8 ps at SS, mean 455.2 ps, 10th to 90th percentile 427.1 to 490.3 ps (`make clock_tree_report`, extracted); clock slew at TT at most 58.8 ps; port skew 42.4 ps at SS, 29.8 ps at TT, 25.1 ps at FF, against 50 ps |
+| clock tree | built, propagated; for 1.0, a mean insertion of about 400 to 470 ps at SS with the 10th to 90th percentile within 100 ps | 406.0 to 555.8 ps at SS, mean 455.2 ps, 10th to 90th percentile 427.1 to 490.3 ps (`make clock_tree_report`, extracted); clock slew at TT at most 58.8 ps; port skew 42.4 ps at SS, 29.8 ps at TT, 25.1 ps at FF, against 50 ps |
 | hold cells | | 7,398 delay cells from repair and 156 from the ECO; 114 slower-threshold swaps in the ECO; 9 swaps in the trim stage (4 clock cells for port skew, 3 for setup, 2 for hold) |
 | eviction rate | at most 24 cycles a tile at 32 lanes; the design's own figure is 16 | 16.00 |
 | fill rate, compressed | 4 cycles a tile | 4.00 |
@@ -88,8 +88,9 @@ routed layout writes the same DEF. RESULT_RUN10
 
 Release 1.1 rebuilds the clock tree and the hold repair with the same RTL,
 outline, macros and pins (specification, Clock tree and Hold repair). It is
-built to global routing (run 11), from release 1.0's global placement, in
-scratch folders; nothing of it is routed in detail yet.
+built to global routing (run 11, with the flow of commit 4ac08be), from
+release 1.0's global placement, in scratch folders. Nothing of it is routed
+in detail yet.
 
 | figure | 1.0 (run 09) | 1.1 target | 1.1 so far (run 11) |
 |---|---|---|---|
