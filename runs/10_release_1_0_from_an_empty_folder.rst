@@ -57,3 +57,27 @@ in its inputs. Release 1.1 therefore runs ``pin_access`` with one thread
 before each router and lets the router keep its result
 (``-no_pin_access``). Two routes of one database that
 would show the router itself repeating were not run; they take about 4 h.
+
+ECO and final layout
+--------------------
+
+The clock ECO, the ECO and its new route ended every pass with the same
+markers as run 08 (18,981, 2,677, 1,642, 59, 0 and 0; 5,968 s), and the
+trim stage made the same swaps as run 09, with 2,727 port registers and
+the worst at -45.2 ps on its reading. The final DEF matches run 09's byte
+for byte (161,749,140 bytes), and the extracted SPEF differs only in its
+date line.
+
+Sign-off
+--------
+
+The sign-off run at the end of ``make signoff`` ended ``SIGNOFF PASS`` with
+29 checks passed, and ``make checks`` passed beside it. The record check
+compared the 19 items of ``runs/signoff.csv`` and all passed. Every figure
+equals run 09's: setup +7.4 ps at SS, hold +1.5 ps at FF, port skew
+42.4 ps, clock slew 58.84 ps at TT, 98,253 cells and 57.15% utilization.
+The build took from 19:49 to 00:54, 5 h 5 min on 14 threads (8 a session).
+``runs/10_signoff_excerpt.txt`` holds the verdict lines.
+
+Release 1.0 therefore signs off from an empty build folder as it did on
+run 09's build.

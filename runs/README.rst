@@ -112,13 +112,13 @@ parasitics. Area is the standard cell and macro area that
      - 23,483 (57%) final
    * - 10
      - 1d6818f
-     - release 1.0 (8e591c0) from an empty build folder in a fresh clone, through sign-off
-     - RUN10_WNS
-     - RUN10_TNS
-     - RUN10_HOLD
+     - release 1.0 (8e591c0) from an empty build folder in a fresh clone, through sign-off (SIGNOFF PASS)
+     - +15.3 at global route, +7.4 final (as run 09)
+     - 0.0 final
+     - +19.8 SS, +7.5 TT, +1.5 FF final
      - 0 at global route
      - 0 after pass 6, the same markers as run 07 at every pass
-     - RUN10_AREA
+     - 23,483 (57%) final
    * - 11
      - 1d6818f
      - release 1.1's tree and hold repair on 1.0's global placement, to global routing (scratch folders)

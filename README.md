@@ -82,7 +82,11 @@ Run 10 builds commit 8e591c0 in a fresh clone into an empty build folder
 with `make signoff THREADS=14`. Through detailed routing it repeats run 07:
 the repaired database has the same bytes, global routing the same figures
 and guides, and every pass of the detailed router the same markers, and the
-routed layout writes the same DEF. RESULT_RUN10
+routed layout writes the same DEF. The ECO, the trim stage and the final
+layout repeat runs 08 and 09 (the same final DEF, byte for byte), and the
+sign-off run ends `SIGNOFF PASS` with 29 checks, `make checks` passing and
+the record of `runs/signoff.csv` matched in all 19 items. The build took
+5 h 5 min.
 
 ## Release 1.1
 
@@ -122,7 +126,8 @@ Closed:
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes.
 - Release 1.0: `SIGNOFF PASS` at commit 0e2c509 (run 09), released at
-  8e591c0.
+  8e591c0, and `SIGNOFF PASS` again when 8e591c0 is built from an empty
+  folder (run 10), with the same final layout.
 - Routing that repeats: `pin_access` runs with one thread before each
   router, which keeps its result (run 10's record).
 - Release 1.0 measured for 1.1 (run 11): delay cells by the endpoint that
