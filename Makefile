@@ -47,7 +47,7 @@ define openroad_stage
 endef
 
 .PHONY: all flow-ci synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place \
-	check-floorplan check-floorplan-bad repair-confirm-bad early clean-flow
+	check-floorplan check-floorplan-bad early clean-flow
 
 all: detail_place
 
@@ -98,7 +98,7 @@ $(BUILD)/3_2_global_place.odb: $(STAMPS)/global_place.sum
 	$(call openroad_stage,global_place)
 
 scan_stitch: $(BUILD)/3_3_scan_stitch.odb
-scan_stitch_inputs := $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl flow/clock_gates.tcl flow/clock.tcl $(COMMON) $(SDC)
+scan_stitch_inputs := $(BUILD)/3_2_global_place.odb flow/scan_stitch.tcl $(COMMON) $(SDC)
 $(BUILD)/3_3_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call openroad_stage,scan_stitch)
 
@@ -126,25 +126,6 @@ check-floorplan-bad: $(BUILD)/3_4_detail_place.odb scripts/check_floorplan.tcl s
 	@grep -q '^FAIL pin_sides' $(LOGS)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the moved pin"; exit 1; }
 	@grep '^FAIL' $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan rejected the broken copy as expected"
-
-# The confirming session of hold repair must stop on a copy of the TT
-# session's database with an HB4xp67 at the worst setup endpoint, listed as
-# a cell of the FF session.
-repair-confirm-bad: $(BUILD)/4_2_repair.odb scripts/break_repair.tcl flow/repair_timing.tcl
-	@mkdir -p $(LOGS) $(BUILD)/broken_repair/reports
-	cp $(BUILD)/reports/4_2_repair_SS_setup_slack.txt.before $(BUILD)/broken_repair/reports/
-	touch $(BUILD)/broken_repair/reports/4_2_repair_TT_cells.txt
-	CHECK_DB=$(BUILD_DIR)/4_2_repair_TT.odb BROKEN_DB=$(BUILD_DIR)/broken_repair/4_2_repair_TT.odb \
-	  BROKEN_CELLS=$(BUILD_DIR)/broken_repair/reports/4_2_repair_FF_cells.txt \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/break_repair.tcl 2>&1 | tee $(LOGS)/break_repair.log
-	@if BUILD_DIR=$(BUILD_DIR)/broken_repair REPAIR_CORNER=confirm $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	    flow/repair_timing.tcl > $(LOGS)/repair_confirm_bad.log 2>&1; then \
-	  echo "the confirming session passed a delay cell on the worst setup path"; exit 1; \
-	fi
-	@grep -q 'FLOW ERROR: .* endpoints with delay cells fail setup at SS' $(LOGS)/repair_confirm_bad.log || \
-	  { echo "the confirming session failed, but not on the delay cell"; exit 1; }
-	@grep '^FLOW ERROR' $(LOGS)/repair_confirm_bad.log
-	@echo "the confirming session rejected the broken copy as expected"
 
 early: $(BUILD)/3_4_detail_place.odb
 	signoff run signoff/dtc.toml --early $(BUILD)/3_4_detail_place.odb

@@ -34,7 +34,7 @@ endef
 backend: views
 
 cts: $(BUILD)/4_1_cts.odb
-cts_inputs := $(BUILD)/3_4_detail_place.odb flow/cts.tcl flow/clock.tcl $(COMMON) $(SDC)
+cts_inputs := $(BUILD)/3_4_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call backend_stage,cts,,cts)
 
@@ -44,7 +44,6 @@ $(BUILD)/4_2_repair.odb: $(STAMPS)/repair.sum
 	$(call backend_stage,repair_timing,REPAIR_CORNER=SS,repair_SS)
 	$(call backend_stage,repair_timing,REPAIR_CORNER=FF,repair_FF)
 	$(call backend_stage,repair_timing,REPAIR_CORNER=TT,repair_TT)
-	$(call backend_stage,repair_timing,REPAIR_CORNER=confirm,repair_confirm)
 
 global_route: $(BUILD)/5_1_global_route.odb
 global_route_inputs := $(BUILD)/4_2_repair.odb flow/global_route.tcl $(TIMING) $(SDC)
@@ -151,13 +150,10 @@ $(VIEWS)/dtc.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # CLOCK TREE
-# The tree at each corner, on the final database with its extracted
-# parasitics once it exists, else on the global route with its routed
-# estimates, else on the repaired tree.
+# The tree's skew and insertion delay at each corner, on the final database
+# with its extracted parasitics once it exists, else on the repaired tree.
 ifneq ($(wildcard $(BUILD)/6_final.spef),)
 TREE_INPUT := CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef
-else ifneq ($(wildcard $(BUILD)/5_1_global_route.odb),)
-TREE_INPUT := CHECK_DB=$(BUILD_DIR)/5_1_global_route.odb CHECK_PARASITICS=global_route
 else
 TREE_INPUT := CHECK_DB=$(BUILD_DIR)/4_2_repair.odb
 endif

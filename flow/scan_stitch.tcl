@@ -1,12 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] clock.tcl]
 
 load_stage 3_2_global_place
-
-# GATE COPIES
-# Made before the chains, so that each chain runs through one copy's flops
-# at a time.
-source [file join [file dirname [info script]] clock_gates.tcl]
 
 # CHAINS BY CLOCK GROUP
 # A link between two clock-gate groups crosses their clock skew and is the
@@ -63,24 +57,6 @@ proc nearest_path {items start} {
   return $path
 }
 
-# Along a chain the groups of one clock region come together, so that a
-# link between two groups mostly shares their region tap. The chain climbs
-# north (direction 1) through the rows of regions, or comes back south.
-proc along_chain {direction a b} {
-  global clock_columns
-  lassign [lrange $a 2 3] y_a region_a
-  lassign [lrange $b 2 3] y_b region_b
-  set row_a [expr {$region_a / $clock_columns}]
-  set row_b [expr {$region_b / $clock_columns}]
-  if {$row_a != $row_b} {
-    return [expr {$direction * ($row_a - $row_b)}]
-  }
-  if {$region_a != $region_b} {
-    return [expr {$region_a - $region_b}]
-  }
-  return [expr {$direction * ($y_a - $y_b)}]
-}
-
 set flops {}
 foreach group [lsort -command {apply {{a b} {
     upvar groups groups
@@ -107,7 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set start $end
   set placed {}
   dict for {group items} $pieces {
-    lappend placed [list $group [centre $items 2] [centre $items 3] [clock_region [centre $items 2] [centre $items 3]]]
+    lappend placed [list $group [centre $items 2] [centre $items 3]]
   }
   set placed [lsort -integer -index 1 $placed]
   set half [expr {[llength $placed] / 2}]
@@ -124,7 +100,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order {}
   set last [list [expr {[$pin_box xMin]}] [expr {[$pin_box yMax]}]]
-  foreach piece [concat [lsort -command {along_chain 1} $up] [lsort -command {along_chain -1} $down]] {
+  foreach piece [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]] {
     foreach item [nearest_path [dict get $pieces [lindex $piece 0]] $last] {
       lappend order [lindex $item 0]
       set last [lrange $item 2 3]
