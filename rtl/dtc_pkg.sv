@@ -2,7 +2,7 @@
 package dtc_pkg;
 
   // SIZE
-  localparam int LANES = 32;            // plane trial lanes, 32 to 64
+  localparam int LANES = 32;            // plane trial lanes, 32 or 64
   localparam int PIXELS = 64;
   localparam int DEPTH_BITS = 24;
   localparam int BEAT_BITS = 384;

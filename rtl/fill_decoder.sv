@@ -46,8 +46,9 @@ module fill_decoder
   } kind_t;
 
   // FETCH STAGE
-  // Holds the next record and, for a compressed tile, captures its sector
-  // while the emit stage is still busy with the tile before.
+  // Holds the next record and captures its first sector while the emit stage
+  // is still busy with the tile before. A raw tile emits those two beats from
+  // here, which leaves the port free for the fetch behind it.
   logic                  fetch_valid;
   kind_t                 fetch_kind;
   logic [5:0]            fetch_slot;
@@ -59,6 +60,8 @@ module fill_decoder
   logic                  fetch_read;
   logic                  fetch_read_beat;
   logic                  fetch_read_last;
+  logic                  fetch_sector;
+  logic                  raw_holds_high;
   logic                  fetch_captured_valid;
   logic                  fetch_captured_beat;
   logic                  record_take;
@@ -77,6 +80,8 @@ module fill_decoder
   logic                                   emit_finish;
   logic                                   emit_launch;
   logic                                   raw_read;
+  logic                                   raw_captured_read;   // steps 0 and 1, from the fetch stage
+  logic                                   raw_port_read;
   logic                                   raw_arrived;
   logic                                   raw_output_step;
 
@@ -89,7 +94,7 @@ module fill_decoder
 
   // CAPTURED SECTOR
   logic [255:0] captured_low;
-  logic [111:0] captured_high;
+  logic [255:0] captured_high;
 
   // RECORD REGISTER
   // Records are taken into their own register while it is empty, so that
@@ -136,12 +141,18 @@ module fill_decoder
     end
   end
 
-  assign fetch_complete = fetch_valid & ((fetch_kind != KIND_PLANES) | (&fetch_have));
+  assign fetch_complete = fetch_valid & ((fetch_kind == KIND_CLEAR) | ((fetch_kind == KIND_PLANES) & (&fetch_have))
+                                         | ((fetch_kind == KIND_RAW) & (&fetch_issued)));
   assign handoff = fetch_complete & (~emit_valid | emit_finish);
   assign record_take = next_valid & (~fetch_valid | handoff);
 
-  assign fetch_want[0] = fetch_valid & (fetch_kind == KIND_PLANES) & ~fetch_issued[0] & beat0_arrived[fetch_slot];
-  assign fetch_want[1] = fetch_valid & (fetch_kind == KIND_PLANES) & ~fetch_issued[1] & beat1_arrived[fetch_slot];
+  // A raw tile in the emit stage still reads beat 1 of its first sector from
+  // captured_high until it takes step 1, so the fetch may not replace it
+  // before then.
+  assign fetch_sector = fetch_valid & (fetch_kind != KIND_CLEAR);
+  assign raw_holds_high = emit_valid & (emit_kind == KIND_RAW) & ((emit_step == 3'd0) | ((emit_step == 3'd1) & ~credit));
+  assign fetch_want[0] = fetch_sector & ~fetch_issued[0] & beat0_arrived[fetch_slot];
+  assign fetch_want[1] = fetch_sector & ~fetch_issued[1] & beat1_arrived[fetch_slot] & ~raw_holds_high;
   assign fetch_read = |fetch_want;
   assign fetch_read_beat = ~fetch_want[0];
   assign fetch_read_last = fetch_read & fetch_issued[~fetch_read_beat];
@@ -192,8 +203,8 @@ module fill_decoder
     fetch_clear_value <= next_clear_value;
   end
 
-  // Beat 0 of the sector is kept whole. Of beat 1 only bits 111:0 carry
-  // plane fields, the rest is zero.
+  // Of beat 1 of a compressed sector only bits 111:0 carry plane fields. A raw
+  // tile uses both beats whole.
   logic low_clk;
   logic high_clk;
 
@@ -216,7 +227,7 @@ module fill_decoder
   end
 
   always_ff @(posedge high_clk) begin
-    captured_high <= fill_read_data[111:0];
+    captured_high <= fill_read_data;
   end
 
   // SECTOR FIELDS
@@ -225,7 +236,7 @@ module fill_decoder
   logic [PLANES-1:0][VALUE_BITS-1:0] sector_gradient_x;
   logic [PLANES-1:0][VALUE_BITS-1:0] sector_gradient_y;
 
-  assign sector = {captured_high, captured_low};
+  assign sector = {captured_high[111:0], captured_low};
 
   for (genvar k = 0; k < PLANES; k++) begin : g_field
     localparam int FIELD = 128 + 80 * k;
@@ -237,7 +248,8 @@ module fill_decoder
 
   // EMIT CONTROL
   // A compressed or clear tile launches one output beat a cycle. A raw tile
-  // reads its six sector beats in order, each once it has arrived.
+  // takes its six sector beats in order, the first two from the fetch stage
+  // and the others from staging once they have arrived.
   logic [5:0] raw_slot;
 
   assign raw_slot = emit_slot;
@@ -246,7 +258,10 @@ module fill_decoder
   assign credit = (3'(landing_valid) + 3'(plane_landing) + output_count) < 3'(OUTPUT_SLOTS);
 
   assign emit_launch = emit_valid & (emit_kind != KIND_RAW) & credit;
-  assign raw_read = emit_valid & (emit_kind == KIND_RAW) & raw_arrived & ~fetch_read & (credit | ~raw_output_step);
+  assign raw_captured_read = emit_valid & (emit_kind == KIND_RAW) & (emit_step[2:1] == 2'd0) & (credit | ~raw_output_step);
+  assign raw_port_read = emit_valid & (emit_kind == KIND_RAW) & (emit_step[2:1] != 2'd0) & raw_arrived & ~fetch_read
+                       & (credit | ~raw_output_step);
+  assign raw_read = raw_captured_read | raw_port_read;
   assign emit_finish = (emit_launch & (emit_step == 3'd3)) | (raw_read & (emit_step == 3'd5));
 
   always_ff @(posedge clk) begin
@@ -354,12 +369,11 @@ module fill_decoder
   end
 
   // STAGING READ PORT
-  // The fetch stage reads at most two beats a tile, so it goes first and the
-  // raw stream only loses those cycles.
-  assign fill_read_valid = fetch_read | raw_read;
+  // The fetch stage reads two beats a tile at most, so it goes first.
+  assign fill_read_valid = fetch_read | raw_port_read;
   assign fill_read_slot = fetch_read ? fetch_slot : raw_slot;
   assign fill_read_beat = fetch_read ? fetch_read_beat : emit_step[0];
-  assign arrived_clear_valid = fetch_read_last | (raw_read & emit_step[0]);
+  assign arrived_clear_valid = fetch_read_last | (raw_port_read & emit_step[0]);
   assign arrived_clear_slot = fetch_read ? fetch_slot : raw_slot;
 
   // A compressed slot is released when its tile starts to emit, so that
@@ -514,19 +528,20 @@ module fill_decoder
   );
 
   always_ff @(posedge hold_clk) begin
-    if ((raw_landing_step == 3'd0) || (raw_landing_step == 3'd3)) begin
-      raw_hold <= fill_read_data;
-    end else begin
-      raw_hold[127:0] <= fill_read_data[255:128];
-    end
+    case (raw_landing_step)
+      3'd0: raw_hold <= captured_low;
+      3'd1: raw_hold[127:0] <= captured_high[255:128];
+      3'd3: raw_hold <= fill_read_data;
+      default: raw_hold[127:0] <= fill_read_data[255:128];
+    endcase
   end
 
   always_comb begin
-    if ((raw_landing_step == 3'd1) || (raw_landing_step == 3'd4)) begin
-      raw_beat = {fill_read_data[127:0], raw_hold};
-    end else begin
-      raw_beat = {fill_read_data, raw_hold[127:0]};
-    end
+    case (raw_landing_step)
+      3'd1: raw_beat = {captured_high[127:0], raw_hold};
+      3'd4: raw_beat = {fill_read_data[127:0], raw_hold};
+      default: raw_beat = {fill_read_data, raw_hold[127:0]};
+    endcase
     case (raw_landing_step)
       3'd1: raw_beat_index = 2'd0;
       3'd2: raw_beat_index = 2'd1;

@@ -110,24 +110,6 @@ module plane_fit
     return plan;
   endfunction
 
-  // A new load may overwrite beat b once the last section that reads beat b
-  // in the final pass is behind it.
-  function automatic int load_lead();
-    int lead;
-    int last_section;
-
-    lead = 2;
-    for (int beat = 0; beat < 4; beat++) begin
-      last_section = (16 * beat + 15) / LANES;
-      if (2 + last_section - beat > lead) begin
-        lead = 2 + last_section - beat;
-      end
-    end
-    return lead;
-  endfunction
-
-  localparam int LOAD_LEAD = load_lead();
-
   function automatic logic [2*SUM_BITS-1:0] compress(logic [SUM_BITS-1:0] a, logic [SUM_BITS-1:0] b, logic [SUM_BITS-1:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
@@ -135,6 +117,7 @@ module plane_fit
   // CONTROL STATE
   logic                    head_valid;
   logic                    head_loading;       // staging reads of the head tile have begun
+  logic                    head_copied;        // the head tile is in the tile register
   logic                    load_active;
   logic [1:0]              load_beat;
   logic                    capture_valid;
@@ -191,13 +174,12 @@ module plane_fit
   logic                    trial_done;
   logic                    result_free;
   logic                    result_load;
-  logic                    register_free;
+  logic                    tile_copy;
   logic                    load_start;
   logic                    read_granted;
   logic                    search_now;
   logic                    plane_now;
   logic                    spread_now;
-  logic                    test_wait;
   logic                    test_now;
   logic [SECTION_BITS-1:0] test_section;
   logic                    mask_full;
@@ -205,7 +187,7 @@ module plane_fit
   assign head_bypass = head_is_token | ~compression_enable;
   assign result_free = ~result_valid | result_ready;
   assign head_forward = head_valid & head_bypass & ~trial_valid & result_free;
-  assign trial_take = head_valid & ~head_bypass & head_loading & (beats_loaded >= 3'd3) & ~trial_valid;
+  assign trial_take = head_valid & ~head_bypass & head_copied & ~trial_valid;
   assign head_leave = head_forward | trial_take;
 
   // Ready leaves out the forward path to keep result_ready off the tile queue.
@@ -223,8 +205,7 @@ module plane_fit
   assign search_now = trial_take | (trial_valid & (trial_step == '0));
   assign plane_now = trial_valid & (trial_step == STEP_BITS'(1));
   assign spread_now = trial_valid & (trial_step == STEP_BITS'(2));
-  assign test_wait = (trial_passes == 2'd0) & (beats_loaded != 3'd4);
-  assign test_now = trial_valid & (trial_step >= STEP_BITS'(3)) & ~test_wait;
+  assign test_now = trial_valid & (trial_step >= STEP_BITS'(3));
   assign test_section = SECTION_BITS'(trial_step - STEP_BITS'(3));
 
   // HEAD CONTROL
@@ -232,12 +213,19 @@ module plane_fit
     if (!rst_sync_n) begin
       head_valid <= 1'b0;
       head_loading <= 1'b0;
+      head_copied <= 1'b0;
     end else begin
       head_valid <= head_accept | (head_valid & ~head_leave);
       if (head_leave | ~head_valid) begin
         head_loading <= 1'b0;
-      end else if (load_start) begin
-        head_loading <= 1'b1;
+        head_copied <= 1'b0;
+      end else begin
+        if (load_start) begin
+          head_loading <= 1'b1;
+        end
+        if (tile_copy) begin
+          head_copied <= 1'b1;
+        end
       end
     end
   end
@@ -292,11 +280,10 @@ module plane_fit
   end
 
   // STAGING LOAD
-  // The tile register is free once the trial tile is finishing, or when its
-  // final pass has gone far enough that every beat will be read before the
-  // new data lands on it.
-  assign register_free = ~trial_valid | trial_finish | ((trial_passes == 2'd2) & (trial_step >= STEP_BITS'(LOAD_LEAD)));
-  assign load_start = head_valid & ~head_bypass & ~head_loading & register_free & ~load_active & ~capture_valid;
+  // The head tile is read into the load register while the trial tile is
+  // tested, and moves to the tile register once that trial has finished.
+  assign load_start = head_valid & ~head_bypass & ~head_loading & ~load_active & ~capture_valid;
+  assign tile_copy = head_valid & head_loading & ~head_copied & (beats_loaded == 3'd4) & (~trial_valid | trial_finish);
 
   logic [5:0] load_slot;
   logic       load_slot_clk;
@@ -343,22 +330,34 @@ module plane_fit
   // Read data is defined only in the cycle after a grant, so each beat is
   // captured from that cycle alone.
   for (genvar b = 0; b < 4; b++) begin : g_beat
-    logic beat_clk;
+    logic                 load_clk;
+    logic                 tile_clk;
+    logic [BEAT_BITS-1:0] load_data;
+    logic [BEAT_BITS-1:0] tile_data;
 
-    clock_gate u_beat_gate (
+    clock_gate u_load_gate (
       .clk(clk),
       .enable(capture_valid & (capture_beat == 2'(b))),
       .scan_en(scan_en),
-      .gated_clk(beat_clk)
+      .gated_clk(load_clk)
     );
 
-    logic [BEAT_BITS-1:0] beat_data;
+    clock_gate u_tile_gate (
+      .clk(clk),
+      .enable(tile_copy),
+      .scan_en(scan_en),
+      .gated_clk(tile_clk)
+    );
 
-    always_ff @(posedge beat_clk) begin
-      beat_data <= stage_read_data;
+    always_ff @(posedge load_clk) begin
+      load_data <= stage_read_data;
     end
 
-    assign tile_beat[b] = beat_data;
+    always_ff @(posedge tile_clk) begin
+      tile_data <= load_data;
+    end
+
+    assign tile_beat[b] = tile_data;
   end
 
   for (genvar p = 0; p < PIXELS; p++) begin : g_pixel
@@ -384,13 +383,11 @@ module plane_fit
         end
       end else if (trial_step < STEP_BITS'(3)) begin
         trial_step <= trial_step + STEP_BITS'(1);
-      end else if (!test_wait) begin
-        if (trial_step == STEP_BITS'(LAST_STEP)) begin
-          trial_step <= '0;
-          trial_passes <= trial_passes + 2'd1;
-        end else begin
-          trial_step <= trial_step + STEP_BITS'(1);
-        end
+      end else if (trial_step == STEP_BITS'(LAST_STEP)) begin
+        trial_step <= '0;
+        trial_passes <= trial_passes + 2'd1;
+      end else begin
+        trial_step <= trial_step + STEP_BITS'(1);
       end
     end
   end
