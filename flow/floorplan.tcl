@@ -27,38 +27,28 @@ foreach inst [[block] getInsts] {
 }
 
 # CORE SIZE
-# The target is 52% utilization after scan and taps. Every swapped flop grows
-# by 0.073 um2 (DFFHQNx1 to SDFHx1), and the taps follow from the outline, so
-# the size is iterated a few times. The outline is a 3:2 rectangle, long edges
-# north and south.
+# The outline was sized at RTL freeze for 52% utilization after scan and
+# taps, as a 3:2 rectangle with the long edges north and south, and is fixed
+# from then on. Every swapped flop grows by 0.073 um2 (DFFHQNx1 to SDFHx1).
+set core_width 248.832
+set core_height 166.320
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set utilization 0.52
 set scan_growth 0.0729
 set row_height 0.27
-set site_width 0.054
 set tap_area [expr {0.108 * $row_height}]
 set tap_distance 25.0
-set width_step 0.432
-set height_step 2.16
-set margin 2.16
 
-set taps 0
-for {set round 0} {$round < 4} {incr round} {
-  set needed [expr {$cell_area + $scan_growth * $flops + $tap_area * $taps + $macro_area}]
-  set core_area [expr {$needed / $utilization}]
-  set core_width [expr {sqrt(1.5 * $core_area)}]
-  set core_height [expr {$core_width / 1.5}]
-  set rows [expr {int($core_height / $row_height)}]
-  # Endcaps at both ends of every row segment, one tap every two distances
-  # in a row, and the extra segments beside the macros.
-  set taps [expr {$rows * (2 + int($core_width / (2 * $tap_distance)) + 2)}]
-}
-set core_width [expr {$width_step * round($core_width / $width_step)}]
-set core_height [expr {$height_step * round($core_height / $height_step)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Endcaps at both ends of every row segment, one tap every two distances in
+# a row, and the extra segments beside the macros.
+set rows [expr {int($core_height / $row_height)}]
+set taps [expr {$rows * (2 + int($core_width / (2 * $tap_distance)) + 2)}]
+set needed [expr {$cell_area + $scan_growth * $flops + $tap_area * $taps + $macro_area}]
 
 puts [format "FLOORPLAN cells %d, cell area %.1f um2, flops to swap %d, macros %.1f um2" $cells $cell_area $flops $macro_area]
-puts [format "FLOORPLAN estimated taps %d (%.1f um2), needed %.1f um2 at %.0f%%" $taps [expr {$taps * $tap_area}] $needed [expr {100 * $utilization}]]
+puts [format "FLOORPLAN estimated taps %d (%.1f um2), needed %.1f um2, %.1f%% of the core" $taps [expr {$taps * $tap_area}] $needed [expr {100 * $needed / ($core_width * $core_height)}]]
 puts [format "FLOORPLAN core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -18,6 +18,13 @@ proc verdict {ok label detail} {
 
 set core [[block] getCoreArea]
 set die [[block] getDieArea]
+
+# OUTLINE
+# Fixed at RTL freeze: core 248.832 x 166.320 um inside a 2.16 um margin.
+set outline [format "core %.3f x %.3f um at (%.3f, %.3f), die %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]] \
+  [microns [$core xMin]] [microns [$core yMin]] [microns [$die dx]] [microns [$die dy]]]
+verdict [expr {$outline eq "core 248.832 x 166.320 um at (2.160, 2.160), die 253.152 x 170.640 um"}] outline $outline
+
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set tech [[ord::get_db] getTech]
 
@@ -52,7 +59,7 @@ foreach inst [[block] getInsts] {
 set placed [expr {$placed_area / $core_area}]
 if {[dict exists $plan cell_area_um2]} {
   set planned [expr {([dict get $plan cell_area_um2] + 0.0729 * [dict get $plan flops_to_swap] + $tap_area + $macro_area) / $core_area}]
-  verdict [expr {abs($planned - 0.52) <= 0.01}] utilization_floorplan [format "%.1f%% (target 52%% within 1 point)" [expr {100 * $planned}]]
+  verdict [expr {$planned >= 0.51 && $planned <= 0.56}] utilization_floorplan [format "%.1f%% (52%% at RTL freeze, 51%% to 56%% on the fixed outline)" [expr {100 * $planned}]]
 } else {
   verdict 0 utilization_floorplan "no floorplan_plan.txt beside the database"
 }
