@@ -164,7 +164,7 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sum: | $(filter $(BUILD)/% $
 # MODELS AND TESTS
 # The Murphi models take about three minutes on four threads, so they stay
 # out of CI.
-.PHONY: model test test-model test-function
+.PHONY: model test test-model test-function test-lanes64
 model:
 	bash model/murphi/run.sh
 
@@ -174,8 +174,49 @@ test-model:
 test-function:
 	signoff run signoff/dtc.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# BENCH AT 64 LANES
+# The bench sets no parameters, so it is built against a copy of the RTL whose
+# package gives LANES = 64. The build follows sign-off's bench build: Verilator
+# --binary --timing at 1ns/1ps, unknowns initialised as unique values, the
+# clock gate cell and the corrected macro models that the checks write.
+# Verilator inlines the bench's tasks into one process that g++ takes minutes
+# to optimise, so the copy is compiled at -O0, as sign-off compiles that process.
+LANES64 := build/lanes64
+LANES64_RUNS := workload
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+MACRO_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+
+test-lanes64:
+	@command -v verilator > /dev/null || { echo "test-lanes64: verilator is not installed"; exit 1; }
+	@test -n "$(BENCH_FILES)" -a -n "$(MACRO_NAMES)" || { echo "test-lanes64: no bench files or macros in design.json"; exit 1; }
+	rm -rf $(LANES64)
+	mkdir -p $(LANES64)/rtl $(LANES64)/models $(LANES64)/logs
+	cp $(RTL_FILES) $(LANES64)/rtl/
+	sed -i -E 's/^( *localparam +int +LANES *= *)[0-9]+;/\164;/' $(LANES64)/rtl/dtc_pkg.sv
+	@test "$$(grep -cE '^ *localparam +int +LANES *= *64;' $(LANES64)/rtl/dtc_pkg.sv)" = 1 || \
+	  { echo "test-lanes64: LANES is not set to 64 in the copy of dtc_pkg.sv"; exit 1; }
+	$(PYTHON_EXE) -c 'import sys; sys.path.insert(0, "scripts"); import netlist as nl; \
+	  nl.write_cell_models({"ICGx2_ASAP7_75t_L"}, {}, sys.argv[1] + "/icg.v"); \
+	  print(" ".join([sys.argv[1] + "/icg.v"] + nl.write_macro_models(set(sys.argv[2:]), sys.argv[1])))' \
+	  $(LANES64)/models $(MACRO_NAMES) > $(LANES64)/models/files.txt
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --top-module dtc_tb -Mdir $(LANES64)/obj -o bench -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" $$(cat $(LANES64)/models/files.txt) \
+	  $(addprefix $(LANES64)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(LANES64)/logs/build.log 2>&1 || \
+	  { tail -n 30 $(LANES64)/logs/build.log; echo "test-lanes64: the Verilator build failed"; exit 1; }
+	@for run in $(LANES64_RUNS); do \
+	  log=$(LANES64)/logs/$$run.log; \
+	  timeout 600 $(LANES64)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1 > $$log 2>&1; status=$$?; \
+	  grep -vE '^(- |$$)' $$log | grep -E '^(eviction stream|fill stream|worst|FIGURE|BENCH)'; \
+	  last=$$(grep -vE '^(- |$$)' $$log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "test-lanes64: run $$run failed at LANES=64 (exit status $$status, last line '$$last'), see $$log"; exit 1; \
+	  fi; \
+	  echo "test-lanes64: run $$run passed at LANES=64"; \
+	done
+
 # The README's test command, which CI runs.
-test: test-model test-function flow-ci
+test: test-model test-function test-lanes64 flow-ci
 
 # LAYOUT PICTURE
 # doc/layout.png is written by this target and committed with its scripts.

@@ -985,6 +985,28 @@ module dtc_tb;
     return make_tile(random_below(random_state, 7));
   endfunction
 
+  // R raw, 1 to 3 planes, N nearly constant, A any of these, as the bench fit codes them
+  function automatic tile_t kind_tile(byte kind);
+    tile_t tile;
+    bit    found;
+    tile = stream_tile(random_state, kind, epoch_clear[epoch], epoch_enable[epoch], found);
+    if (!found) begin
+      fail($sformatf("bench: no tile of kind %s in 64 draws", string'(kind)));
+    end
+    return tile;
+  endfunction
+
+  function automatic string code_name(int code);
+    case (code)
+      0: return "clear";
+      1: return "one-plane";
+      2: return "two-plane";
+      3: return "three-plane";
+      15: return "raw";
+      default: return $sformatf("code %h", code);
+    endcase
+  endfunction
+
   task automatic set_crossbar_fast(int latency);
     crossbar.read_latency_min = latency;
     crossbar.read_latency_max = latency;
@@ -1183,6 +1205,162 @@ module dtc_tb;
     flush_and_check("vector codes");
   endtask
 
+  // MIXED STREAMS
+  localparam int EVICT_TARGET = 16;
+  localparam int STREAM_TILES = 224;
+  localparam int STREAM_WARMUP = 32;
+  localparam int STREAM_WINDOW = 128;
+  localparam int FILL_STREAM_REQUESTS = 300;
+  localparam int FILL_STREAM_WARMUP = 30;
+  localparam int FILL_STREAM_WINDOW = 240;
+  localparam int COMPRESSED_FILL_TILES = 32'hB00;
+  localparam int RAW_FILL_TILES = 32'hB20;
+
+  // Tile numbers A00 to AFF, 32 a stream, on metadata lines that no other part of the workload uses
+  string evict_stream_names [8] = '{"raw", "one-plane", "two-plane", "three-plane", "raw and two-plane in turn",
+                                    "three-plane and raw in turn", "nearly constant", "every kind at random"};
+  string evict_stream_kinds [8] = '{"R", "1", "2", "3", "R2", "3R", "N", "A"};
+  real   evict_worst = 0.0;
+  string evict_worst_stream = "none";
+
+  function automatic void judge_evict_stream(string name, real rate);
+    $display("eviction stream %s: %0.2f cycles a tile", name, rate);
+    if (rate > evict_worst) begin
+      evict_worst = rate;
+      evict_worst_stream = name;
+    end
+    if (rate > real'(EVICT_TARGET)) begin
+      fail($sformatf("eviction stream %s takes %0.2f cycles a tile at %0d lanes, target %0d", name, rate,
+                     dtc_pkg::LANES, EVICT_TARGET));
+    end
+  endfunction
+
+  // Thirty-two raw tiles first make the two metadata lines of the stream's tile numbers resident.
+  // The stream then evicts those numbers again with all its beats queued, so a beat is offered in
+  // every cycle, and the rate is taken between completions once eviction staging is full, while
+  // intake still writes it.
+  task automatic evict_stream(string name, string pattern, int base_tile);
+    int         first;
+    int         last;
+    logic [3:0] codes [STREAM_TILES];
+    int         tally [16];
+    int         kinds;
+    tile_t      tile;
+    fit_t       fit;
+    string      mix;
+    real        rate;
+
+    for (int index = 0; index < 32; index++) begin
+      send_tile(base_tile + index, kind_tile("R"));
+    end
+    wait_quiet(20000, $sformatf("eviction stream %s lines", name));
+
+    // stream
+    first = eviction_count;
+    for (int code = 0; code < 16; code++) begin
+      tally[code] = 0;
+    end
+    for (int index = 0; index < STREAM_TILES; index++) begin
+      tile = kind_tile(pattern.getc(index % pattern.len()));
+      fit = fit_tile(tile, epoch_clear[epoch], epoch_enable[epoch]);
+      codes[index] = fit.code;
+      tally[fit.code]++;
+      send_tile(base_tile + index % 32, tile);
+    end
+    wait_quiet(40 * STREAM_TILES, $sformatf("eviction stream %s", name));
+
+    // A raw tile's last sector write comes four beats later than a compressed tile's, so the
+    // window ends on a tile of the kind that it starts on.
+    last = STREAM_WARMUP + STREAM_WINDOW;
+    while (last > STREAM_WARMUP + STREAM_WINDOW / 2 && codes[last] != codes[STREAM_WARMUP]) begin
+      last--;
+    end
+    if (!eviction_done_edge.exists(first + STREAM_WARMUP) || !eviction_done_edge.exists(first + last)) begin
+      fail($sformatf("eviction stream %s: tiles %0d to %0d not all written", name, STREAM_WARMUP, last));
+      return;
+    end
+    rate = real'(eviction_done_edge[first + last] - eviction_done_edge[first + STREAM_WARMUP]) /
+           real'(last - STREAM_WARMUP);
+
+    // kinds in the stream
+    mix = "";
+    kinds = 0;
+    for (int code = 0; code < 16; code++) begin
+      if (tally[code] > 0) begin
+        mix = {mix, (kinds > 0) ? ", " : "", $sformatf("%0d %s", tally[code], code_name(code))};
+        kinds++;
+      end
+    end
+    if (pattern.len() > 1 || pattern == "N" || pattern == "A") begin
+      if (kinds < 2) begin
+        fail($sformatf("eviction stream %s holds one kind only (%s)", name, mix));
+      end
+    end
+    judge_evict_stream($sformatf("%s (%s)", name, mix), rate);
+  endtask
+
+  // A fill's share of the target: 4 cycles compressed, 6 raw
+  function automatic int fill_budget(int fill);
+    longint key;
+    key = store_key(fill_epoch[fill], fill_tile[fill]);
+    if (!store_code.exists(key)) begin
+      fail($sformatf("bench: fill %0d of tile %05h has no stored tile", fill, fill_tile[fill]));
+      return 0;
+    end
+    if (store_code[key] >= 4'h1 && store_code[key] <= 4'h3) begin
+      return 4;
+    end
+    if (store_code[key] == CODE_RAW) begin
+      return 6;
+    end
+    fail($sformatf("bench: fill %0d of tile %05h has code %h in a mixed stream", fill, fill_tile[fill], store_code[key]));
+    return 0;
+  endfunction
+
+  // C a compressed fill, R a raw one, repeated; the window holds whole groups.
+  task automatic fill_stream(string name, string pattern, int latency);
+    int     first;
+    int     compressed;
+    int     raw;
+    int     budget;
+    longint cycles;
+    real    groups;
+
+    set_crossbar_fast(latency);
+    first = fill_count;
+    compressed = 0;
+    raw = 0;
+    for (int index = 0; index < FILL_STREAM_REQUESTS; index++) begin
+      if (pattern.getc(index % pattern.len()) == "C") begin
+        request_fill(COMPRESSED_FILL_TILES + compressed % 32);
+        compressed++;
+      end else begin
+        request_fill(RAW_FILL_TILES + raw % 32);
+        raw++;
+      end
+    end
+    wait_fills(20000, $sformatf("fill stream %s", name));
+    if (!fill_beat0_edge.exists(first + FILL_STREAM_WARMUP) ||
+        !fill_beat0_edge.exists(first + FILL_STREAM_WARMUP + FILL_STREAM_WINDOW)) begin
+      fail($sformatf("fill stream %s: fills %0d to %0d not all returned", name, FILL_STREAM_WARMUP,
+                     FILL_STREAM_WARMUP + FILL_STREAM_WINDOW));
+      return;
+    end
+
+    budget = 0;
+    for (int fill = first + FILL_STREAM_WARMUP; fill < first + FILL_STREAM_WARMUP + FILL_STREAM_WINDOW; fill++) begin
+      budget += fill_budget(fill);
+    end
+    cycles = fill_beat0_edge[first + FILL_STREAM_WARMUP + FILL_STREAM_WINDOW] - fill_beat0_edge[first + FILL_STREAM_WARMUP];
+    groups = real'(FILL_STREAM_WINDOW / pattern.len());
+    $display("fill stream %s at read latency %0d: %0.2f cycles a group of %0d, target %0.2f", name, latency,
+             real'(cycles) / groups, pattern.len(), real'(budget) / groups);
+    if (cycles > longint'(budget)) begin
+      fail($sformatf("fill stream %s at read latency %0d takes %0d cycles for %0d fills, target %0d", name, latency,
+                     cycles, FILL_STREAM_WINDOW, budget));
+    end
+  endtask
+
   // WORKLOAD TEST
   bit background_evict = 0;
   int background_next = 0;
@@ -1205,11 +1383,9 @@ module dtc_tb;
     real    evict_rate;
     real    compressed_rate;
     real    raw_rate;
-    int     evict_target;
     real    long_rate [2];
     int     most_in_flight;
 
-    evict_target = 16;
     set_crossbar_fast(24);
     set_depth_cache(100, 100, 100);
     send_base(DATA_A, META_A);
@@ -1238,6 +1414,7 @@ module dtc_tb;
       @(negedge clk);
     end
     evict_rate = real'(eviction_done_edge[first + 72] - eviction_done_edge[first + 8]) / 64.0;
+    judge_evict_stream("raw beside fills, tiles 900 to 93F", evict_rate);
 
     // compressed fills
     first = fill_count;
@@ -1300,14 +1477,30 @@ module dtc_tb;
     wait_quiet(20000, "workload drain");
     flush_and_check("workload codes");
 
-    $display("FIGURE evict_cycles_per_tile %0.2f", evict_rate);
+    // eviction streams, each kind alone and mixed
+    foreach (evict_stream_names[stream]) begin
+      evict_stream(evict_stream_names[stream], evict_stream_kinds[stream], 32'hA00 + 32 * stream);
+    end
+    flush_and_check("eviction stream codes");
+
+    // mixed fills on resident lines
+    for (int index = 0; index < 32; index++) begin
+      send_tile(COMPRESSED_FILL_TILES + index, kind_tile(8'("1" + index % 3)));
+      send_tile(RAW_FILL_TILES + index, kind_tile("R"));
+    end
+    wait_quiet(20000, "mixed fill preparation");
+    for (int index = 0; index < 4; index++) begin
+      fill_stream((index % 2 == 0) ? "compressed and raw in turn" : "two compressed to one raw",
+                  (index % 2 == 0) ? "CR" : "CCR", (index < 2) ? 2 : 24);
+    end
+    set_crossbar_fast(24);
+    flush_and_check("mixed fill codes");
+
+    $display("worst eviction stream: %s", evict_worst_stream);
+    $display("FIGURE evict_cycles_per_tile %0.2f", evict_worst);
     $display("FIGURE fill_compressed_cycles_per_tile %0.2f", compressed_rate);
     $display("FIGURE fill_raw_cycles_per_tile %0.2f", raw_rate);
     $display("FIGURE fill_latency_cycles %0d", worst_latency);
-    if (evict_rate > real'(evict_target)) begin
-      fail($sformatf("eviction takes %0.2f cycles a tile at %0d lanes, target %0d", evict_rate, dtc_pkg::LANES,
-                     evict_target));
-    end
     if (compressed_rate > 4.0) begin
       fail($sformatf("compressed fill takes %0.2f cycles a tile, target 4", compressed_rate));
     end

@@ -247,4 +247,69 @@ package dtc_tb_pkg;
     return tile;
   endfunction
 
+  // Smooth tiles can clamp at the ends of the depth range and need more planes, so a tile is drawn
+  // again until the fit gives the code asked for. Found is 0 when 64 draws miss.
+  function automatic tile_t coded_tile(inout logic [63:0] state, input logic [3:0] code, input logic [23:0] clear_value,
+                                       input logic enable, output bit found);
+    /* verilator no_inline_task */
+    tile_t tile;
+    fit_t  fit;
+    tile = '0;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      if (code == CODE_RAW) begin
+        tile = random_bits(state);
+      end else begin
+        tile = smooth_tile(state, int'(code), random_below(state, 4) == 0);
+      end
+      fit = fit_tile(tile, clear_value, enable);
+      if (fit.code == code) begin
+        found = 1'b1;
+        return tile;
+      end
+    end
+    return tile;
+  endfunction
+
+  // One plane, flat or sloped, with one to three pixels moved off it
+  function automatic tile_t blemished_tile(inout logic [63:0] state, input logic [23:0] clear_value, input logic enable,
+                                           output bit found);
+    /* verilator no_inline_task */
+    tile_t       tile;
+    logic [63:0] moved;
+    int          count;
+    int          place;
+    found = 1'b1;
+    if (random_below(state, 2) == 0) begin
+      tile = constant_tile(24'(random_below(state, 1 << 23) + (1 << 22)));
+    end else begin
+      tile = coded_tile(state, 4'h1, clear_value, enable, found);
+    end
+    moved = '0;
+    count = 1 + random_below(state, 3);
+    for (int index = 0; index < count; index++) begin
+      do begin
+        place = random_below(state, 64);
+      end while (moved[place]);
+      moved[place] = 1'b1;
+      tile[24*place +: 24] = pixel(tile, place) + 24'(1 + random_below(state, 24'hFFFFFE));
+    end
+    return tile;
+  endfunction
+
+  // Kinds of a stream: R raw, 1 to 3 planes, N nearly constant, A any of these
+  function automatic tile_t stream_tile(inout logic [63:0] state, input byte kind, input logic [23:0] clear_value,
+                                        input logic enable, output bit found);
+    /* verilator no_inline_task */
+    string letters;
+    byte   pick;
+    letters = "R123N";
+    pick = (kind == "A") ? letters.getc(random_below(state, 5)) : kind;
+    case (pick)
+      "1", "2", "3": return coded_tile(state, 4'(pick - "0"), clear_value, enable, found);
+      "N": return blemished_tile(state, clear_value, enable, found);
+      default: return coded_tile(state, CODE_RAW, clear_value, enable, found);
+    endcase
+  endfunction
+
 endpackage
