@@ -181,8 +181,10 @@ test-function:
 # clock gate cell and the corrected macro models that the checks write.
 # Verilator inlines the bench's tasks into one process that g++ takes minutes
 # to optimise, so the copy is compiled at -O0, as sign-off compiles that process.
+# The metadata run is here too, since only at 64 lanes does it hold one-plane
+# tiles to 8 cycles.
 LANES64 := build/lanes64
-LANES64_RUNS := workload
+LANES64_RUNS := workload metadata
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 MACRO_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
 
@@ -204,16 +206,19 @@ test-lanes64:
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" $$(cat $(LANES64)/models/files.txt) \
 	  $(addprefix $(LANES64)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(LANES64)/logs/build.log 2>&1 || \
 	  { tail -n 30 $(LANES64)/logs/build.log; echo "test-lanes64: the Verilator build failed"; exit 1; }
-	@for run in $(LANES64_RUNS); do \
+	@failed=0; \
+	for run in $(LANES64_RUNS); do \
 	  log=$(LANES64)/logs/$$run.log; \
 	  timeout 600 $(LANES64)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1 > $$log 2>&1; status=$$?; \
-	  grep -vE '^(- |$$)' $$log | grep -E '^(eviction stream|fill stream|worst|FIGURE|BENCH)'; \
+	  grep -E '^(eviction stream|fill stream|worst|one-plane|FIGURE|BENCH)' $$log; \
 	  last=$$(grep -vE '^(- |$$)' $$log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|%Error|Assertion failed' $$log; then \
-	    echo "test-lanes64: run $$run failed at LANES=64 (exit status $$status, last line '$$last'), see $$log"; exit 1; \
+	    echo "test-lanes64: run $$run failed at LANES=64 (exit status $$status, last line '$$last'), see $$log"; failed=1; \
+	  else \
+	    echo "test-lanes64: run $$run passed at LANES=64"; \
 	  fi; \
-	  echo "test-lanes64: run $$run passed at LANES=64"; \
-	done
+	done; \
+	exit $$failed
 
 # The README's test command, which CI runs.
 test: test-model test-function test-lanes64 flow-ci
