@@ -155,11 +155,14 @@ Cases found later
        longer than the sweep.
      - bench run ``reset_mx``
 
-Findings of the release 1.1 review
-----------------------------------
+Findings of the review of the rate mend
+---------------------------------------
 
-The plan for release 1.1 (a new clock tree and hold repair, with the same
-function and outline) was reviewed before the work started.
+The change that gives the plane fit a load register and lets the fill
+decoder's fetch stage read a raw fill's first sector was reviewed in the same
+way before layout, by a reviewer who had only the requirements, the change and
+the amended specification and interface. The figures in the last column are
+from the testbench on the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -171,74 +174,68 @@ function and outline) was reviewed before the work started.
      - fix
      - test or run
    * - DR-14
-     - Hold repair in a session with only FF loaded cannot see setup at SS.
-       A delay cell that mends a small hold miss at FF costs about twice its
-       FF delay at SS, so an endpoint with a long path as well ends below
-       its setup margin.
+     - The fetch behind a raw fill takes port cycles from the raw fill's own
+       reads, so raw fills in a row take 7 cycles and a raw fill followed by a
+       compressed one 11 cycles a pair.
      - high
-     - The SS session writes the setup slack of every cell input. The FF
-       and TT sessions place each delay cell at the pin of the hold path,
-       nearest the endpoint, whose SS slack pays for it with the margin
-       left, and an SS session after them confirms.
-     - the ``confirm`` session of ``repair_timing.tcl``, which counts the
-       endpoints that got a delay cell at FF or TT and fail setup at SS (run
-       11: 0)
+     - None needed. A raw fill takes one step a cycle, and its steps 0 and 1
+       use the fetch stage's capture, so the two reads of the fill behind it
+       fall in its first two cycles. The specification now says so.
+     - bench run ``workload``: raw fills 6 cycles a fill, raw and compressed
+       fills in turn 10 cycles a pair, two compressed to one raw 14 a group
    * - DR-15
-     - A lower insertion delay moves every port against the chip, whose tree
-       is balanced to the block's insertion.
-     - high
-     - The integration notes and the Liberty views give the insertion of
-       each release at SS, TT and FF, and the chip's tree is balanced again
-       before 1.1 replaces 1.0.
-     - ``make views`` on 1.1, with the clock-tree path figures of its
-       Liberty compared with 1.0's in the run record (open until 1.1 is
-       routed)
+     - The fetch behind a raw fill can overwrite the captured first sector
+       before the raw fill has taken it, if the raw fill waits on a full
+       output.
+     - medium
+     - Step 0 is not an output step and never waits, and the fetch's read of
+       beat 1 waits until the raw fill has taken step 1. The specification
+       states both.
+     - bench runs ``backpressure`` (random ``dc_fill_ready``, every fill
+       compared with the model)
    * - DR-16
-     - A register on an SRAM input adds a cycle to the update loop, and the
-       forwarding sized for 1.0 misses a write.
-     - high
-     - No cycle of the design changes. The only RTL change admitted is a
-       copy of a register whose fanout a path report names.
-     - the locked testbench, and sign-off's equiv and rtl checks on 1.1
-       (open until 1.1 is routed)
+     - With free staging slots, a burst of intake writes takes the port for
+       longer than a trial and delays the next tile's load, so one tile takes
+       17 cycles.
+     - medium
+     - No RTL change. Intake writes into free slots only until staging is
+       full, and from then on only into the slots that the fit and sector
+       writer free. The sustained rate holds, and the specification no longer
+       says that the priority never adds to a tile's time.
+     - bench run ``workload``: every eviction stream held to 16 cycles a tile
+       with staging full
    * - DR-17
-     - The cell target does not follow from the delay cell target.
-     - low
-     - The target is 94,500 cells with no more clock buffers than 1.0, and
-       cells are counted by class on 1.0 and on 1.1.
-     - ``scripts/clock_power.tcl`` counts cells by class (run 11 gives the
-       counts of 1.0)
+     - A configuration packet between two tiles passes the fit only after the
+       first tile's trial, so the second tile's load does not overlap it.
+     - medium
+     - No RTL change. The rate is stated for tile streams, and a packet comes
+       with a change of surface or clear value. The specification states the
+       cost.
+     - not covered by a rate test
    * - DR-18
-     - An SRAM clock set ahead by the setup slack of its worst input leaves
-       no setup margin, and buys less hold at FF than it costs at SS.
+     - One-plane tiles leave the fit every 7 cycles while intake is idle, so
+       16 update queue entries cover a 105-cycle metadata miss, not 120.
      - low
-     - Each SRAM's interval is its worst input's SS setup slack less the
-       release's margin and the step from global-route estimates to
-       extraction. The hold it buys is read at FF, and delay cells make up
-       the rest.
-     - ``make clock_tree_report``: setup and hold at every SRAM input, at SS
-       and FF
+     - No RTL change. A longer miss holds the fit for the difference and loses
+       no data. The specification gives the figure.
+     - bench run ``metadata`` for the data
    * - DR-19
-     - Gate copies made after the chains are ordered leave scan links
-       between copies across the H-tree's centre.
+     - If the copy into the tile register were enabled from the last pass's
+       compare, the enable would lie on the trial loop.
      - low
-     - Copies are made after global placement and before the chains are
-       stitched. A chain runs through one copy's flops at a time and visits
-       the copies of a region together.
-     - ``make clock_tree_report``: scan links by the level of the last
-       clock cell that both flops share, and the count above a region tap
+     - The copy is enabled from registers (pass count, mask and beats
+       loaded) at the end of the cycle in which the trial finishes.
+     - sign-off's setup and hold at every corner (run 12)
    * - DR-20
-     - Ungated port registers arrive one gate stage early, below the 10th
-       percentile where the spread figure cannot see them.
+     - Raw fill data now passes a select between the capture registers and
+       the fill staging output at 1.0 GHz, with no budget given.
      - low
-     - The ungated flops of each region hang on a stand-in buffer at the
-       gate stage, and port skew is met as the tree is built.
-     - ``make clock_tree_report``: every port register against the mean, by
-       edge, at SS and FF
+     - The select is by step, from registers, and the staging output keeps a
+       single 2:1 level as before.
+     - sign-off's setup at SS (run 12)
    * - DR-21
-     - The enable budget left out the gate: a flop that launches an enable
-       is one gate and one leaf below the gate's clock.
+     - Flop counts, clock and power figures predate the change.
      - low
-     - Enable paths are budgeted with both stages and their derate.
-     - ``make clock_tree_report``: every clock gate enable check at SS,
-       sorted by slack
+     - The specification, the integration notes and the README take their
+       figures from run 12.
+     - run 12

@@ -140,16 +140,6 @@ that mean at 426.5 ps at SS, 316.2 ps at TT and 254.6 ps at FF (run 09). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
-Release 1.1 is not yet routed. Its tree lowers the insertion delay: on
-routed estimates at global routing the mean is 356.7 ps at SS, against
-485.2 ps for release 1.0 on the same estimates, 271.3 ps at TT and
-224.0 ps at FF (run 11). With the chip's tree balanced for 1.0, the block's outputs would then
-change about 100 ps earlier at its neighbours and its inputs would lose
-about that much setup, in all 16 instances. The chip's tree must be
-balanced again to 1.1's figures before 1.1 replaces 1.0. The figures that
-count are those of 1.1's own Liberty views at SS, TT and FF, which are not
-written yet.
-
 =========================================  ==============  ===============
 ports                                      input delay ps  output delay ps
 =========================================  ==============  ===============

@@ -127,7 +127,8 @@ Sector writes and reads
 -----------------------
 
 A compressed tile writes one sector, a raw tile three, a clear tile none.
-Each sector is two beats with the same address, the second with
+Each sector is two beats with the same address, sent as consecutive
+transfers with no beat of another sector between them, the second with
 ``mx_write_last``. A read asks for one sector and is answered by two return
 beats with the read's id and their beat index. The beats of different reads
 may interleave and come back in any order, and beat 1 of a read may come
@@ -160,6 +161,13 @@ Requirements on the depth cache
   all lines invalid, so the zeroed lines are read afresh.
 * The clear value is changed only together with a clear of the whole surface,
   because every tile recorded as clear reads back as the current clear value.
+  After a reset the clear value is 0, and a clear value packet that restores
+  the surface's own value before its first tile or fill keeps its clear tiles.
+* The hazard checks compare tile numbers, not addresses. A surface whose data
+  or metadata overlaps another surface's memory is used only once ``dc_idle``
+  is high after that other surface's last request. Otherwise an eviction of
+  one surface can write a sector that a fill of the other is still reading,
+  and the fill returns a mix of two tiles.
 * Before a reset that must keep memory consistent, the depth cache sends a
   surface base packet (repeating the current base is enough) and waits for
   ``dc_idle`` to be high. ``dc_idle`` is low in the cycle after every accepted
@@ -208,5 +216,7 @@ Reset
 ``rst_n`` must stay low for at least 4 cycles of a running ``clk``. While it is
 low, and until the 256-cycle tag sweep after it ends, all ready and valid
 outputs on the west and east edges are low, and so is ``dc_idle``. The
+readies and ``dc_idle`` rise at the 260th rising edge of ``clk`` at which
+``rst_n`` is high, so the first transfer can take place at the 261st. The
 pass-through is not reset. Words on ``pt_in`` keep arriving on ``pt_out``
 exactly two cycles later through a reset.

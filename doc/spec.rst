@@ -196,9 +196,12 @@ Eviction side
   been accepted.
 * The sector writer holds a token until every fill accepted before the
   token's packet has entered the fill in-flight table.
-* The update queue holds 16 entries. A tile covered by one plane can leave the
-  fit every 8 cycles, so 16 entries cover a metadata miss of 120 cycles
-  without stalling the fit.
+* The update queue holds 16 entries. Tiles covered by one plane can leave the
+  fit every 7 cycles while intake is idle, and 7 and 14 cycles apart in turn
+  at 64 lanes (7 and 15 at 32 lanes) while intake writes, because its writes
+  take the staging port ahead of the fit's loads. 16 entries cover a
+  metadata miss of 105 cycles at the faster pace without stalling the fit.
+  A longer miss holds the fit for the difference.
 
 Fill side
 ~~~~~~~~~
@@ -209,7 +212,10 @@ Fill side
 * It then waits while the eviction in-flight table holds its tile with stamp
   ``s``. Evictions with a later stamp belong to a later configuration and are
   ignored, so a fill of the old surface never waits for a token that waits for
-  it.
+  it. Evictions of the tile accepted after the fill count too, so a depth
+  cache that keeps evicting a tile holds that fill, and every fill behind it,
+  until it stops. The fill then returns the last eviction's tile, which the
+  interface allows because the order is free.
 * It then enters the fill in-flight table (64 entries, exact 20-bit compare),
   is looked up, and leaves the table when its last read returns. A clear fill
   leaves at its lookup.
@@ -319,11 +325,24 @@ cycle  work
        the mask and selectors
 =====  ==================================================================
 
-The loop closes from cycle 4 to cycle 1 through the mask. A tile is loaded
-from staging in four cycles and pass 1 can start once beat 2 is in, because its
-span pixels are 0, 4 and 32. With 32 lanes each pass tests the tile in two
-halves. Lane operands are held in clock-gated registers, and idle lanes are
-isolated by those gates, never inside the loop.
+The loop closes from cycle 4 to cycle 1 through the mask. With 32 lanes each
+pass tests the tile in two halves. Lane operands are held in clock-gated
+registers, and idle lanes are isolated by those gates, never inside the loop.
+
+The next tile is read from staging into a load register of four beats while
+the trial tile is tested. The trial finishes in the cycle after its last pass,
+when the mask is read. The next tile is copied into the tile register at the
+end of that cycle, and its pass 1 starts in the cycle after. The copy is
+enabled from registers alone (pass count, mask and beats loaded), so it adds
+nothing to the loop. A tile of three passes or stored raw therefore takes
+16 cycles at 32 lanes and 13 at 64.
+
+The load has the whole trial to win its four cycles of the staging port. With
+staging full, intake writes only into the slots that the fit and the sector
+writer free, and the load keeps up. While intake writes a burst into free
+slots, after the depth cache has paused, a tile can take longer until
+staging is full again. A configuration packet between two tiles leaves the
+fit after the first tile's trial, and only then is the second tile loaded.
 
 Fill staging
 ~~~~~~~~~~~~
@@ -336,34 +355,48 @@ through a one-beat skid register, so a write goes to the macro that the
 decoder is not reading in that cycle. A sector is never read from both macros
 in one cycle.
 
+The decoder's fetch stage reads the first sector of the next fill, compressed
+or raw, while the fill before it is emitted. A raw fill takes one step a
+cycle. Steps 0 and 1 take the first sector's two beats from the fetch stage
+and steps 2 to 5 read the other four from staging, so the fetch behind it
+reads in the raw fill's first two cycles. Step 0 is not an output step and
+never waits, and the fetch's read of beat 1 waits until the raw fill has
+taken step 1, so the capture registers are never overwritten early.
+Compressed and raw fills in any order therefore take 4 and 6 cycles each.
+
 Throughput and latency
 ----------------------
 
 ===================================  ==========  ============================
 figure                               target      what sets it
 ===================================  ==========  ============================
-eviction, 64 and 32 lanes            16 cycles   load and three passes, with the
-                                                 next load overlapping the last
-fill, compressed                     4 cycles    four output beats
-fill, raw                            6 cycles    six return beats
+eviction, 64 and 32 lanes            16 cycles   three passes and the copy of the
+                                                 next tile, for every mix of kinds
+fill, compressed                     4 cycles    four output beats, in any mix
+fill, raw                            6 cycles    six return beats, in any mix
 fill latency                         8 cycles    last return beat accepted to
                                                  first ``dc_fill`` beat
 ===================================  ==========  ============================
 
 The staging port is busy 12 cycles in 16 during eviction (four writes, four
-fit reads, four raw reads). The 64 fill sectors cover a read latency of 256
-cycles at the compressed rate and 128 cycles at the raw rate. Rates are
-measured with the metadata resident, returns at full rate after a fixed
-latency, and no back-pressure.
+fit reads, four raw reads). Rates are measured with the metadata resident,
+returns at full rate after a fixed latency, and no back-pressure. Counted from
+the edge that takes a read to the edge that takes its first return beat, the
+64 fill sectors keep the compressed rate up to a read latency of 247 cycles
+and the raw rate up to 110 cycles, because a slot is also held for the
+block's own cycles before the read and after the return.
 
 Size by unit
 ------------
 
 The requirements estimate the block at about 50,000 cells and accept
-``LANES`` from 32 to 64. We build it at ``LANES`` = 32, the end of that range
-nearest the estimate. The planned size is what synthesis gives there:
-82,880 standard cells (75,106 without buffers and tie cells), with 17,499
-flops and 11,651.5 um2 of cell area.
+``LANES`` from 32 to 64. The plane fit tests the tile in sections of ``LANES``
+pixels, so ``LANES`` must divide 64 and is 32 or 64 (at 48 every tile would be
+stored raw). We build it at 32, the value nearest the estimate. Synthesis
+gives 87,534 standard cells there (79,599 without buffers and tie cells),
+with 19,192 flops and 12,326.2 um2 of cell area. The RTL at freeze gave
+82,880 cells and 11,651.5 um2. The plane fit's load register and the fill
+decoder's wider capture account for the difference.
 
 The table is generated by ``make unit-size`` from the synthesized netlist
 (``build/dtc/1_synth.v``) and the SS Liberty files that the flow reads. Areas
@@ -373,19 +406,19 @@ reserves their LEF outlines of 8,379 um2.
 ========================  ======  ========================  ======  ========
 unit                      cells   without buffers and ties  flops   area um2
 ========================  ======  ========================  ======  ========
-``u_evict_intake``        13,309  12,517                    3,428   2,013.6
-``u_evict_staging``       394     393                       0       19.2
-``u_plane_fit``           23,305  21,519                    3,174   3,068.7
-``u_sector_writer``       11,556  9,935                     1,630   1,476.6
-``u_meta_cache``          5,193   4,673                     1,273   709.7
-``u_fill_request``        7,497   7,020                     2,741   1,277.0
-``u_fill_staging``        2,833   2,646                     659     375.6
-``u_fill_decoder``        15,550  13,783                    3,500   2,256.2
+``u_evict_intake``        13,307  12,520                    3,428   2,013.9
+``u_evict_staging``       383     383                       0       18.6
+``u_plane_fit``           26,062  24,249                    4,711   3,553.0
+``u_sector_writer``       11,541  9,917                     1,630   1,477.2
+``u_meta_cache``          5,205   4,677                     1,273   712.5
+``u_fill_request``        7,458   7,029                     2,741   1,271.3
+``u_fill_staging``        2,830   2,647                     659     375.7
+``u_fill_decoder``        17,510  15,558                    3,656   2,449.3
 ``u_pass_through``        2,726   2,182                     1,090   405.7
-reset and top-level glue  517     438                       4       49.3
-standard cells            82,880  75,106                    17,499  11,651.5
+reset and top-level glue  512     437                       4       48.9
+standard cells            87,534  79,599                    19,192  12,326.2
 SRAM macros (7)                                                     8,194.6
-total                                                               19,846.1
+total                                                               20,520.8
 ========================  ======  ========================  ======  ========
 
 The netlist is flat. Flops, clock gates and macros keep their unit in the
@@ -427,7 +460,10 @@ core   248.832 x 166.320  41,386 um2
 die    253.152 x 170.640  43,198 um2
 =====  =================  ==========
 
-The floorplan's utilization is 51.9%, and 52.9% after placement (run 04).
+The floorplan's utilization was 51.9% at freeze, and 52.9% after placement
+(run 04). The present RTL fills 53.8% of the same core at the floorplan
+(run 12). The floorplan script sets this outline and no longer sizes it from
+the netlist.
 
 Placement
 ~~~~~~~~~
@@ -459,127 +495,48 @@ are 1 by case analysis and the clock period is 5 ns.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by ``flow/cts.tcl`` as a fixed structure, not by the
-tree builder. It drives 17,499 flops, 545 clock gates and the seven SRAMs.
-A BUFx12 beside the clock pin and a BUFx16f at the centre of the core form
-the trunk. Three levels of buffers, alternately across and along the core,
-and the taps at the centres of 16 regions of 62 x 42 um form an H-tree.
-Each region's gates hang on BUFx12 taps at its centre, at most eight loads
-a tap, and each gate sits at the centre of its flops and drives BUFx4
-leaves of at most 12 flops each. Every flop is therefore eight stages from
-the port.
+The tree drives 17,499 flops, 437 clock gates and the seven SRAMs from one
+port. It has two parts. The upper part takes ``clk`` from the south edge to
+the 437 gates and to the 316 ungated flops across the whole core, and the
+lower part fans each gate out to its own 4 to 544 flops. Each scan chain runs
+through whole gate groups in turn, so that few scan links cross two groups.
 
-===========================  ======  ===========  ===============
-part                         stages  SS budget    SS at the tree
-===========================  ======  ===========  ===============
-port and its driver          1       35 ps        4 ps
-trunk to the centre          2       70 ps        92 ps
-H-tree to the region taps    4       140 ps       168 ps
-clock gate                   1       30 ps        31 ps
-leaf                         1       45 ps        42 ps
-total at a gated flop                320 ps       337 ps
-===========================  ======  ===========  ===============
+We size the insertion delay at SS from the measured stage delays of this
+floorplan. A BUFx12 stage with its share of the H-tree's wire takes 35 to
+45 ps, the clock port's driver about 35 ps, the gate about 30 ps, and a
+BUFx4 leaf about 45 ps.
 
-The last column gives the mean stage delays with their wires on placement
-estimates (run 11), and the mean arrival at the flops is 344 ps there. The
-trunk, whose first stage drives 83 um of wire, and the taps, which drive up
-to eight gates across a region, are slower than the budget. The port's
-driver is the SDC's, outside the block. The target is a mean of at most
-350 ps at SS, with the 10th to 90th percentile of the flops' arrivals
-within 60 ps.
+=============================  ======  ==========
+part                           stages  SS ps
+=============================  ======  ==========
+port and its driver            1       35
+upper tree to the gates        4 to 5  160 to 200
+clock gate                     1       30
+lower tree, BUFx4 at the leaf  2 to 3  90 to 135
+total at a gated flop                  315 to 400
+=============================  ======  ==========
 
-* A gate whose flops span several regions gets a copy in each region that
-  holds at least 24 of them, and a part of more than 96 flops is cut again.
-  The copies are made after global placement and before the chains are
-  stitched, so each chain runs through one copy's flops at a time and
-  visits the groups of a region together. Synthesis gives 437 gates and the
-  copies bring them to 545.
-* A gate is sized by its leaves (ICGx2 up to two, ICGx3 up to four, ICGx4
-  up to six, ICGx5 beyond). Every ICG size has the same clock input. A leaf
-  whose flops spread over more than 30 um (half the perimeter of their box)
-  is cut in two, so a scattered group gets more leaves.
-* The ungated flops of a region (316 in all, the port registers of the
-  handshakes among them) hang on a BUFx4 that stands in for the gate stage,
-  so that they arrive with the gated flops.
-* After the tree is built, each gate, stand-in and leaf whose flops arrive
-  more than 8 ps from the mean steps one size, in up to four rounds. A cell
-  whose loads read a slew over 45 ps at SS steps up first, since the clock
-  pins must stay under 60 ps at TT. Below BUFx2 a stand-in steps to HB
-  delay cells, for small groups that still arrive early, and a leaf never
-  does.
-* Port skew is met as the tree is built. Every register on a port path must
-  stay within 50 ps of the mean at every corner.
-
-The SRAMs hang on the register tree. Each clock pin gets a BUFx12 beside it
-on a tap or stand-in net, never on the H-tree's long wires, with a BUFx4
-ahead of it where no net has the right arrival. Each SRAM is clocked ahead
-of the mean by an interval set for its macro: its worst input's setup slack
-at SS on release 1.0's extracted layout, less a setup margin of 10 ps and
-15 ps for the step from global-route estimates to extraction (the 5th
-percentile of that step on release 1.0). The hold that the interval buys is
-read at FF, and delay cells make up the rest. The taps cannot give more
-than about 60 ps, so larger intervals are met as far as they allow.
-
-=====================================  ==============  ==============
-SRAM                                   interval, ps    at the tree, ps
-=====================================  ==============  ==============
-``u_evict_staging.u_bank0``            63              59
-``u_evict_staging.u_bank1``            75              42
-``u_evict_staging.u_bank2``            90              46
-``u_fill_staging.g_macro[0]``          42              46
-``u_fill_staging.g_macro[1]``          0               2
-``u_meta_cache.u_code_ram``            94              39
-``u_meta_cache.u_tag_ram``             94              39
-=====================================  ==============  ==============
-
-A gate's enable is launched by flops one gate and one leaf below the gate's
-clock, about 75 ps at SS, so an enable path has the period less those two
-stages with their 5% derate and the 30 ps setup uncertainty. A gate whose
-enable cone still misses after repair has its cone placed closer or the gate
-copied nearer, rather than its clock delayed.
-
-``make clock_tree_report`` measures the tree at each corner: the flops'
-arrivals and their percentiles, the SRAM clocks, every port register by the
-edge of its ports, setup and hold at every SRAM input, every clock gate
-enable sorted by slack, and the scan links by the level of the last clock
-cell that both of their flops share.
-
-Hold repair
-~~~~~~~~~~~
-
-Hold is repaired once, after the tree, one corner a session. Setup is
-repaired at SS first. Hold is then repaired at FF, which needs the most
-delay and whose cells cover much of what the other corners need, then at
-TT, and a last SS session repairs what is left at SS and confirms. The hold
-margin is 5 ps, because from placement estimates to the extracted layout
-hold moved by less than 5 ps at 99% of release 1.0's endpoints within 20 ps
-of a miss.
-
-The FF and TT sessions cannot see SS setup, so the SS session writes the
-setup slack of every cell input after setup repair (repaired again once
-its buffers are legalized), each later session
-writes back what its cells used, and the last session reads it again from
-the layout. Each endpoint under the hold margin gets delay cells one at a
-time, each at the pin of its hold path nearest the endpoint whose SS slack
-pays for the cell and leaves 20 ps. The cell takes a load pin of its own
-and sits beside that pin's cell, so a short branch is delayed without the
-long path that meets it at a later gate. Only the new cells move when they
-are legalized. An SRAM pin, which loads 5 fF, is never the place, because
-the costs are read from the Liberty tables at a cell input's load.
-
-===========  ============  =========  =========  =========
-cell         SS cost, ps   SS gain    TT gain    FF gain
-===========  ============  =========  =========  =========
-HB1xp67      28            24         18         13
-HB2xp67      43            34         27         20
-HB3xp67      60            44         35         26
-HB4xp67      79            56         44         32
-===========  ============  =========  =========  =========
-
-A pin that ``func`` does not time for setup lies on the scan enable's tree,
-whose setup is timed only in ``shift`` at 5 ns, and it is given 1 ns of
-room. The confirming session counts the endpoints reached by a delay cell
-that fail setup at SS, and the flow stops unless that count is 0.
+The ungated flops and the SRAMs are balanced against that by the delay
+buffers that the tree builder adds. A leaf buffer whose flops spread so far
+that their clock slew would pass 40 ps at SS on placement estimates is
+copied, and the copy hangs beside it on the same net, so a copy adds no
+stage. A gate's enable is launched by flops that arrive about 180 ps after
+the gate; a gate whose enable cone still misses setup after repair is
+clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
+enable and no gate needed them. On the routed layout, the clock ECO gives
+the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
+their own. A flop that arrives more than 50 ps before the mean at SS, the
+reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
+for each 30 ps by which it is more than 20 ps early. After the ECO's route,
+a trim stage reads every register on a port path at SS; for one more than
+47 ps from the mean, the clock cells above it, nearest first, take a faster
+threshold if it is late or a slower one if it is early, with no new wire.
+The block should therefore reach a mean
+insertion of about 400 to 470 ps at SS,
+with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
+SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
+50 ps input hold. ``make clock_tree_report`` measures the tree at each
+corner.
 
 Routing
 ~~~~~~~
