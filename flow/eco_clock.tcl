@@ -2,13 +2,14 @@ source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # CLOCK ECO ON THE ROUTED LAYOUT
-# Two faults of the tree show only on extracted wires. Leaves whose buffer
+# Three faults of the tree show only on extracted wires. Leaves whose buffer
 # copy stands 40 to 60 um from its flops go over the 60 ps clock slew limit
 # at TT. A few flops hang on short branches and arrive over 50 ps before the
-# mean, which breaks the port skew limit for those on port paths. Both are
-# mended here, before setup and hold are repaired, since both move clock
-# arrivals. The first session extracts the routed layout and lists the early
-# flops at SS; the second reads clock slew at TT and lists and makes the
+# mean, which breaks the port skew limit for those on port paths. A gate
+# whose enable comes from a port can miss setup. All are mended here, before
+# setup and hold are repaired, since all move clock arrivals. The first
+# session extracts the routed layout and lists the early flops and late
+# enables at SS; the second reads clock slew at TT and lists and makes the
 # edits, which the ECO's last session routes.
 set step $::env(ECO_STEP)
 set spef $build/5_2_eco_clock_input.spef
@@ -56,6 +57,46 @@ if {$step eq "arrivals"} {
     if {$early > $early_limit} {
       set stages [expr {min(3, int(ceil(($early - 20.0) / $stage_delay)))}]
       puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $stages [format %.1f $early]]
+    }
+  }
+
+  # LATE ENABLES
+  # A clock gate is clocked about 200 ps before its flops, so an enable
+  # that comes from a port has the least time of any path. A gate whose
+  # enable misses setup at SS by more than the 10 ps that the ECO's
+  # threshold swaps can give gets BUFx4 stages at its clock input, one for
+  # each 30 ps up to 5 ps of slack and at most two. It gets fewer where its
+  # latest flop would then stand over 50 ps after the mean, the port skew
+  # limit. Flops that end between 47 and 50 ps go back to the trim stage.
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack >= -10.0} continue
+    set latest 0.0
+    set frontier [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set load [$iterm getInst]
+          if {[string match BUF* [[$load getMaster] getName]]} {
+            lappend next [[$load findITerm Y] getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            set latest [expr {max($latest, [get_property [get_pins [$load getName]/CLK] arrival_max_rise])}]
+          }
+        }
+      }
+      set frontier $next
+    }
+    set stages [expr {min(2, int(ceil((5.0 - $slack) / $stage_delay)))}]
+    while {$stages > 0 && $latest + $stages * $stage_delay > $mean + 50.0} {
+      incr stages -1
+    }
+    puts [format "ECO clock: %s enable slack %.1f ps, latest flop %.1f ps after the mean, %d stages" \
+      [$inst getName] $slack [expr {$latest - $mean}] $stages]
+    if {$stages > 0} {
+      puts $handle [list [$inst getName] CLK $stages [format %.1f $slack]]
     }
   }
   close $handle
