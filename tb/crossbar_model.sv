@@ -50,6 +50,7 @@ module crossbar_model
   bit          shuffle_reads = 0;             // reads may return in any order
   bit          shuffle_beats = 0;             // beat 1 of a read may come before beat 0
   int          write_budget = -1;             // beats taken before write_ready is held low, -1 for no limit
+  longint      meta_write_from = 0;           // first edge at which a line write-back may be taken
 
   // MEMORY
   logic [255:0] data_memory [logic [31:0]];   // by byte address of each 32-byte half
@@ -90,6 +91,7 @@ module crossbar_model
   int            line_reads_accepted = 0;
   int            line_returns_accepted = 0;
   int            line_writes_accepted = 0;
+  longint        last_line_write_edge = 0;
 
   // HANDSHAKE HOLD STATE
   bit            write_waiting = 0;
@@ -351,7 +353,7 @@ module crossbar_model
     if (meta_write_waiting && (!meta_write_valid || {meta_write_addr, meta_write_data} != meta_write_seen)) begin
       fail($sformatf("mx_meta_write changed before it was taken (address %08h)", meta_write_seen[95:64]));
     end
-    meta_write_ready = chance(meta_write_ready_percent);
+    meta_write_ready = chance(meta_write_ready_percent) && cycle + 1 >= meta_write_from;
     meta_write_waiting = meta_write_valid && !meta_write_ready;
     meta_write_seen = {meta_write_addr, meta_write_data};
     if (meta_write_valid && meta_write_ready) begin
@@ -373,6 +375,7 @@ module crossbar_model
       end
       meta_memory[meta_write_addr] = meta_write_data;
       line_writes_accepted++;
+      last_line_write_edge = cycle + 1;
       note_arm(ARM_META_WRITE);
     end
   endtask

@@ -249,6 +249,7 @@ module dtc_tb;
   int              eviction_count = 0;
   expected_write_t expected_writes [$];
   longint          eviction_done_edge [int];
+  longint          last_tile_edge = 0;         // edge that took the last beat of the newest tile
   longint          last_dc_transfer_edge = -10;
 
   // FILL SIDE
@@ -396,6 +397,7 @@ module dtc_tb;
     tile_t  delivered;
     fit = fit_tile(data, epoch_clear[epoch], epoch_enable[epoch]);
     key = store_key(epoch, tile);
+    last_tile_edge = cycle + 1;
     store_value[key] = data;
     store_code[key] = fit.code;
 
@@ -489,6 +491,10 @@ module dtc_tb;
     pending_fills.push_back(fill);
   endfunction
 
+  function automatic void require_newest(int fill);
+    fill_mask[fill] &= 8'(1 << (fill_candidates[fill] - 1));
+  endfunction
+
   function automatic void take_fill_beat(logic [1:0] beat, logic [383:0] data);
     int    fill;
     logic [7:0] mask;
@@ -496,6 +502,7 @@ module dtc_tb;
     tile_t version;
     logic [95:0] expected_part;
     int    offset;
+    int    allowed;
     if (pending_fills.size() == 0) begin
       fail($sformatf("dc_fill beat %0d with no fill outstanding", beat));
       return;
@@ -520,7 +527,11 @@ module dtc_tb;
         end
       end
       if (mask == 0) begin
-        version = fill_candidate[longint'(fill) * 8];
+        allowed = 0;
+        while (allowed < fill_candidates[fill] - 1 && !fill_mask[fill][allowed]) begin
+          allowed++;
+        end
+        version = fill_candidate[longint'(fill) * 8 + allowed];
         expected_part = version[offset +: 96];
         fail($sformatf("fill %0d (tile %05h, epoch %0d) beat %0d data differs from every allowed version: got %h expected %h",
                        fill, fill_tile[fill], fill_epoch[fill], fill_next_beat[fill], data[95:0],
@@ -1735,6 +1746,7 @@ module dtc_tb;
     // fills a few cycles after the last beat, with stamps below 8 and from 8 up
     last_beat_fills(3);
     last_beat_fills(11);
+    token_release_fills();
 
     // MURPHI COUNTEREXAMPLES
     // fill, repeated base, eviction of the tile: the fill completes with the old tile
@@ -1881,6 +1893,75 @@ module dtc_tb;
       crossbar.write_budget = -1;
       wait_quiet(5000, "fill after the last beat");
     end
+  endtask
+
+  // A fill stamped after a base packet waits for the flush, and then for an eviction of its tile
+  // in that configuration. The only dirty line is on index FF, so the flush's write-back of it is
+  // its last step, and the tile's last beat is taken with that write-back or before it. The tile
+  // is then in the eviction table when the token is applied, and the fill must return it.
+  task automatic token_release_fills();
+    int     tile;
+    tile_t  new_tile;
+    int     fill;
+    int     lines_before;
+    int     coincident;
+    longint target;
+
+    tile = 32'hFF5;
+    flush_and_check("token release setup");
+    send_tile(tile, make_tile(1));
+    wait_quiet(5000, "token release setup");
+    coincident = 0;
+    for (int lead = 0; lead < 3; lead++) begin
+      // flush held on its write-back
+      crossbar.meta_write_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      lines_before = crossbar.line_writes_accepted;
+      send_base(requested_data_base, requested_meta_base);
+      wait_evictions(1000, "token release packet");
+      fill = fill_count;
+      request_fill(tile);
+      wait_requests(1000, "token release fill");
+      new_tile = make_tile((lead == 1) ? 2 : 0);
+      for (int beat = 0; beat < 3; beat++) begin
+        evict_queue.push_back('{1'b0, 2'(beat), 20'(tile), new_tile[384*beat +: 384]});
+      end
+      wait_evictions(1000, "token release beats");
+      for (int waited = 0; !mx_meta_write_valid; waited++) begin
+        @(negedge clk);
+        if (waited > 2000) begin
+          fail("token release: the flush never offered its write-back");
+          break;
+        end
+      end
+
+      // last beat at the target edge, write-back lead edges later
+      // The beat is queued after the rising edge, so the driver offers it at the next falling edge.
+      target = cycle + 2;
+      crossbar.meta_write_from = target + lead;
+      @(posedge clk);
+      evict_queue.push_back('{1'b0, 2'd3, 20'(tile), new_tile[1535:1152]});
+      for (int waited = 0; crossbar.line_writes_accepted == lines_before || last_tile_edge < target; waited++) begin
+        @(negedge clk);
+        if (waited > 1000) begin
+          fail("token release: the last beat or the write-back was never taken");
+          break;
+        end
+      end
+      if (last_tile_edge <= crossbar.last_line_write_edge) begin
+        require_newest(fill);
+      end
+      if (last_tile_edge == crossbar.last_line_write_edge) begin
+        coincident++;
+      end
+      $display("token release: last beat at edge %0d, flush write-back at edge %0d", last_tile_edge,
+               crossbar.last_line_write_edge);
+      crossbar.meta_write_from = 0;
+      wait_quiet(5000, "token release");
+    end
+    if (coincident == 0) begin
+      fail("token release: no last beat was taken with the flush's write-back");
+    end
+    flush_and_check("token release codes");
   endtask
 
   task automatic ordering_round(int round);
