@@ -495,9 +495,9 @@ are 1 by case analysis and the clock period is 5 ns.
 Clock tree
 ~~~~~~~~~~
 
-The tree drives 17,499 flops, 437 clock gates and the seven SRAMs from one
+The tree drives 19,192 flops, 441 clock gates and the seven SRAMs from one
 port. It has two parts. The upper part takes ``clk`` from the south edge to
-the 437 gates and to the 316 ungated flops across the whole core, and the
+the 441 gates and to the 317 ungated flops across the whole core, and the
 lower part fans each gate out to its own 4 to 544 flops. Each scan chain runs
 through whole gate groups in turn, so that few scan links cross two groups.
 
@@ -525,7 +525,10 @@ the gate; a gate whose enable cone still misses setup after repair is
 clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
 enable and no gate needed them. On the routed layout, the clock ECO gives
 the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
-their own. A flop that arrives more than 50 ps before the mean at SS, the
+their own. A gate whose enable still misses setup at SS by more than 10 ps
+there gets one or two BUFx4 at its clock input, one for each 30 ps, as long
+as its latest flop stays within 50 ps of the mean. The fill staging return
+gate, whose enable comes from ``mx_return_valid``, is the case in view. A flop that arrives more than 50 ps before the mean at SS, the
 reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
 for each 30 ps by which it is more than 20 ps early. After the ECO's route,
 a trim stage reads every register on a port path at SS; for one more than

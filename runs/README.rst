@@ -128,6 +128,15 @@ parasitics. Area is the standard cell and macro area that
      - 0 at global route
      - not run
      - 22,688 (55%) at global route
+   * - 12
+     - 969de1d
+     - the mended RTL with release 1.0's flow, from an empty folder, through the ECO and the trim stage; stopped before fill and sign-off
+     - -225.8 at global route before its repair, -29.5 after it; +8.4 after the ECO's setup repair; -16.1 after the trim
+     - -0.02 after the trim
+     - -14.3 SS before the ECO's hold repair; +5.0 SS, -1.4 FF after the trim
+     - 0 at global route
+     - 0 after pass 4; the ECO's route 0 after pass 6
+     - 24,617 (59%) at global route
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
@@ -135,4 +144,5 @@ The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``06_tree_scan_order_and_corners.rst``, ``07_release.rst``,
 ``08_clock_and_hold_eco.rst``, ``09_port_skew_trim.rst``,
 ``10_release_1_0_from_an_empty_folder.rst``,
-``11_tree_and_hold_to_global_route.rst``.
+``11_tree_and_hold_to_global_route.rst``,
+``12_mixed_kind_rates.rst``.
