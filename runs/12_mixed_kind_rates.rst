@@ -98,12 +98,27 @@ session. It leaves two misses and ran out of swaps on both:
   577.9 ps, 106 ps after the mean, and the SRAM at 385.4 ps.
 * Hold at FF is -1.4 ps at ``u_fill_staging.return_data[168]_reg/D``, a port
   register on ``mx_return_data`` that the return gate's new stage clocks
-  about 29 ps later.
+  about 29 ps later. The trim stage found no swap left for it.
+
+The final stage then extracted the filled layout, and its timing reports
+(``build/dtc/reports/6_final_func_*.txt``), one corner a session, read:
+
+======  ==============================  ==============================
+corner  setup                           hold
+======  ==============================  ==============================
+SS      -16.1 ps, TNS -20.8 ps          -4.8 ps, TNS -17.9 ps
+TT      +164.3 ps                       -2.7 ps, TNS -4.6 ps
+FF      +209.0 ps                       -6.3 ps, TNS -51.1 ps
+======  ==============================  ==============================
+
+``shift`` at SS reads +4,062.8 ps of setup and +36.1 ps of hold. Every hold
+miss at FF that the report lists is a ``mx_return_data`` bit into
+``u_fill_staging.return_data``, behind the return gate's new stage.
 
 The sign-off run was not started, because the flow's own reading already
-fails setup at SS and hold at FF, and the build ran past the time left for
-it. Fill, extraction, the GDS and the views were still running when the
-build was stopped. No figure of this run is a sign-off figure.
+fails setup at SS and hold at every corner in ``func``, and the build ran
+past the time left for it. The GDS and the views were still being made when
+the build was stopped. No figure of this run is a sign-off figure.
 
 What follows
 ------------

@@ -130,10 +130,10 @@ parasitics. Area is the standard cell and macro area that
      - 22,688 (55%) at global route
    * - 12
      - 969de1d
-     - the mended RTL with release 1.0's flow, from an empty folder, through the ECO and the trim stage; stopped before fill and sign-off
-     - -225.8 at global route before its repair, -29.5 after it; +8.4 after the ECO's setup repair; -16.1 after the trim
-     - -0.02 after the trim
-     - -14.3 SS before the ECO's hold repair; +5.0 SS, -1.4 FF after the trim
+     - the mended RTL with release 1.0's flow, from an empty folder, through the ECO, the trim stage, fill and the final extraction; stopped before the GDS and sign-off
+     - -225.8 at global route before its repair, -29.5 after it; +8.4 after the ECO's setup repair; -16.1 final
+     - -0.02 final
+     - -14.3 SS before the ECO's hold repair; -4.8 SS, -2.7 TT, -6.3 FF final
      - 0 at global route
      - 0 after pass 4; the ECO's route 0 after pass 6
      - 24,617 (59%) at global route

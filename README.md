@@ -17,7 +17,7 @@ The picture shows the placed cells (blue) and the seven macros (grey) of release
 | release | commit | verdict | run |
 |---|---|---|---|
 | 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | in progress on this branch (RTL of 969de1d) | not signed off: run 12's layout misses setup at SS by 16.1 ps and hold at FF by 1.4 ps on the flow's own reading | 12 |
+| 1.0.1 | in progress on this branch (RTL of 969de1d) | not signed off: run 12's final layout misses setup at SS by 16.1 ps and hold by up to 6.3 ps (FF) on the flow's own timing | 12 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
 Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
@@ -33,8 +33,8 @@ Release 1.0 stays the released design until 1.0.1 signs off.
 The plane fit reads the next tile into a load register while the trial
 tile is tested, and the fill decoder's fetch stage reads a raw fill's first
 sector ahead (specification, Plane fit pipeline and Fill staging). Run 12
-laid this RTL out from an empty folder through the ECO and the trim stage,
-and was stopped before fill, extraction of the final layout and the
+laid this RTL out from an empty folder through the ECO, the trim stage,
+fill and the final extraction, and was stopped before the GDS and the
 sign-off run. Its record is `runs/12_mixed_kind_rates.rst`.
 
 | target | specification | this commit |
@@ -46,8 +46,8 @@ sign-off run. Its record is `runs/12_mixed_kind_rates.rst`.
 | size | about 50,000 cells (estimate), `LANES` 32 or 64 | 87,534 synthesized cells (79,599 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit) |
 | outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 54.8% placed, 59% at global routing (run 12) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.5% of branches; 27 of 30 and 20 of 20 (`make test`) |
-| setup | 1.000 ns in `func` at SS | run 12 after the trim stage: -16.1 ps at SS (TNS -20.8 ps), at the write data of `u_fill_staging.g_macro[1]` and -4.7 ps at the enable of `u_fill_decoder.u_emit_plane_gate` |
-| hold | met at every corner | run 12 after the trim stage: +5.0 ps at SS, -1.4 ps at FF at `u_fill_staging.return_data[168]_reg` |
+| setup | 1.000 ns in `func` at SS | run 12, final: -16.1 ps at SS (TNS -20.8 ps), at the write data of `u_fill_staging.g_macro[1]`, and -4.7 ps at the enable of `u_fill_decoder.u_emit_plane_gate`; +164.3 ps at TT, +209.0 ps at FF; `shift` +4.063 ns at SS |
+| hold | met at every corner | run 12, final: -4.8 ps at SS, -2.7 ps at TT, -6.3 ps at FF (TNS -51.1 ps), all at `u_fill_staging.return_data` registers fed by `mx_return_data`; `shift` +36.1 ps |
 | routing | no overflow, no router violation | run 12: 0 overflow at global routing; 0 violations after detailed routing (pass 4) and after the ECO's route (pass 6) |
 | port skew | 50 ps | run 12: 46.7 ps at SS on the trim stage's reading |
 
@@ -135,8 +135,8 @@ Open:
 - Release 1.0.1 is not signed off. On run 12's routed layout the path from
   the fill decoder's fetch slot through the arrival lookup, the read valid
   and the fill staging write select to the SRAM write data misses setup at
-  SS by 16.1 ps, and a return data register misses hold at FF by 1.4 ps
-  after the clock ECO delayed its gate. The next change takes the arrival
+  SS by 16.1 ps, and the return data registers miss hold by up to 6.3 ps
+  at FF after the clock ECO delayed their gate. The next change takes the arrival
   lookup off that path and the return gate's enable off `mx_return_valid`
   (run 12's record), then lays the block out again.
 - Power, IR drop, DRC, LVS, the electrical limits, the gate-level runs and
