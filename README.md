@@ -47,7 +47,7 @@ sign-off run. Its record is `runs/12_mixed_kind_rates.rst`.
 | outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 54.8% placed, 59% at global routing (run 12) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.5% of branches; 27 of 30 and 20 of 20 (`make test`) |
 | setup | 1.000 ns in `func` at SS | run 12, final: -16.1 ps at SS (TNS -20.8 ps), at the write data of `u_fill_staging.g_macro[1]`, and -4.7 ps at the enable of `u_fill_decoder.u_emit_plane_gate`; +164.3 ps at TT, +209.0 ps at FF; `shift` +4.063 ns at SS |
-| hold | met at every corner | run 12, final: -4.8 ps at SS, -2.7 ps at TT, -6.3 ps at FF (TNS -51.1 ps), all at `u_fill_staging.return_data` registers fed by `mx_return_data`; `shift` +36.1 ps |
+| hold | met at every corner | run 12, final: -4.8 ps at SS, -2.7 ps at TT, -6.3 ps at FF (TNS -51.1 ps), the worst at each corner on `u_fill_staging.return_data` registers fed by `mx_return_data`; `shift` +36.1 ps |
 | routing | no overflow, no router violation | run 12: 0 overflow at global routing; 0 violations after detailed routing (pass 4) and after the ECO's route (pass 6) |
 | port skew | 50 ps | run 12: 46.7 ps at SS on the trim stage's reading |
 
