@@ -306,7 +306,13 @@ module fill_decoder
   logic emit_plane_clk;
   logic emit_base_clk;
 
-  assign emit_plane_load = handoff & (fetch_kind != KIND_RAW);
+  // The plane registers load while a complete compressed or clear tile waits
+  // behind a raw one, which reads none of them, as well as at the handoff.
+  // The values are the same in every such cycle, since a complete fetch reads
+  // no more beats. This keeps the arrival lookup of a raw tile's step off the
+  // gate's enable.
+  assign emit_plane_load = fetch_complete & (fetch_kind != KIND_RAW)
+                         & (~emit_valid | (emit_kind == KIND_RAW) | (emit_launch & (emit_step == 3'd3)));
 
   clock_gate u_emit_plane_gate (
     .clk(clk),

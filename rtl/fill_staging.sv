@@ -71,11 +71,15 @@ module fill_staging (
     end
   end
 
+  // The return register takes the port in every cycle in which the port is
+  // ready, which keeps mx_return_valid off the clock gate's enable. A
+  // register that still holds a beat always has a full skid entry beside it,
+  // and then mx_return_ready is low, so no held beat is overwritten.
   logic return_clk;
 
   clock_gate u_return_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(mx_return_ready),
     .scan_en(scan_en),
     .gated_clk(return_clk)
   );
@@ -112,10 +116,17 @@ module fill_staging (
   logic [255:0] macro_write_data [2];
   logic [255:0] macro_read_data [2];
 
+  // The write data is selected from the skid entry's registers alone, which
+  // keeps the decoder's read off the 256 data muxes. When the skid entry is
+  // for macro m but may not write it, macro m is being read, so the return
+  // register may not write it either and the data is unused.
+  logic [1:0] data_from_skid;
+
   for (genvar m = 0; m < 2; m++) begin : g_macro
     assign macro_from_skid[m] = skid_write & (skid_beat == 1'(m));
     assign macro_write[m] = macro_from_skid[m] | (return_write & (return_beat == 1'(m)));
-    assign macro_write_data[m] = macro_from_skid[m] ? skid_data : return_data;
+    assign data_from_skid[m] = skid_valid & (skid_beat == 1'(m));
+    assign macro_write_data[m] = data_from_skid[m] ? skid_data : return_data;
 
     always_comb begin
       if (macro_read[m]) begin
@@ -155,8 +166,8 @@ module fill_staging (
 
   assign write_slot[0] = macro_from_skid[0] ? skid_id : return_id;
   assign write_slot[1] = macro_from_skid[1] ? skid_id : return_id;
-  assign arrived_set[0] = {63'd0, macro_write[0]} << write_slot[0];
-  assign arrived_set[1] = {63'd0, macro_write[1]} << write_slot[1];
+  assign arrived_set[0] = macro_write[0] ? 64'd1 << write_slot[0] : '0;
+  assign arrived_set[1] = macro_write[1] ? 64'd1 << write_slot[1] : '0;
   assign arrived_clear = {63'd0, arrived_clear_valid} << arrived_clear_slot;
   assign arrived_change = (|macro_write) | arrived_clear_valid | ~rst_sync_n;
 
