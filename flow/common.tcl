@@ -1,8 +1,10 @@
 # SESSION
-# At most 8 threads, fewer when make is given THREADS.
+# At most 12 threads, fewer when make is given THREADS. Detailed routing
+# holds about 34 GB and adds about 0.5 GB a thread, so 12 threads keep it
+# near 40 GB.
 set threads 8
 if {[info exists ::env(THREADS)] && [string is integer -strict $::env(THREADS)]} {
-  set threads [expr {min(8, max(1, $::env(THREADS)))}]
+  set threads [expr {min(12, max(1, $::env(THREADS)))}]
 }
 set_thread_count $threads
 
