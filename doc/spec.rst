@@ -353,7 +353,12 @@ sector is its slot. Beat ``k`` of slot ``i`` is stored at address ``i`` of
 macro ``k``. Every access is one 256-bit beat. Return beats are written
 through a one-beat skid register, so a write goes to the macro that the
 decoder is not reading in that cycle. A sector is never read from both macros
-in one cycle.
+in one cycle. Each macro's write data is selected by the skid entry's
+registers alone, and the return registers are clocked in every cycle in which
+``mx_return_ready`` is high, so neither the decoder's read nor
+``mx_return_valid`` reaches a 256-bit mux or a clock gate's enable. A return
+register still holds a beat only beside a full skid entry, and then
+``mx_return_ready`` is low.
 
 The decoder's fetch stage reads the first sector of the next fill, compressed
 or raw, while the fill before it is emitted. A raw fill takes one step a
