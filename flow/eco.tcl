@@ -279,6 +279,26 @@ if {$step eq "check"} {
   # 80% of them is counted toward hold, the whole of them against setup.
   set cells {HB1xp67_ASAP7_75t_L {28.0 20.0 15.1} HB2xp67_ASAP7_75t_L {38.7 27.7 21.2}
     HB3xp67_ASAP7_75t_L {50.7 36.2 27.8} HB4xp67_ASAP7_75t_L {63.8 45.5 35.1}}
+  # An endpoint that the largest cell does not cover gets two in a row,
+  # the pair of least delay at SS that covers it. Behind a clock gate that
+  # setup repair clocked later, a register can be short by more than one
+  # cell gives.
+  set choices {}
+  dict for {master delays} $cells {
+    lappend choices [list [list $master] $delays]
+  }
+  set pair_choices {}
+  set masters [dict keys $cells]
+  for {set i 0} {$i < [llength $masters]} {incr i} {
+    for {set j $i} {$j < [llength $masters]} {incr j} {
+      set first [lindex $masters $i]
+      set second [lindex $masters $j]
+      set delays [lmap a [dict get $cells $first] b [dict get $cells $second] {expr {$a + $b}}]
+      lappend pair_choices [list [list $first $second] $delays]
+    }
+  }
+  lappend choices {*}[lsort -real -index {1 0} $pair_choices]
+  set pairs 0
   set needs {}
   foreach corner {SS TT FF} {
     set handle [open [short_file $corner]]
@@ -296,7 +316,8 @@ if {$step eq "check"} {
       stop "no setup path to $pin"
     }
     set chosen ""
-    dict for {master delays} $cells {
+    foreach choice $choices {
+      lassign $choice masters delays
       set covers 1
       foreach corner {SS TT FF} delay $delays {
         if {[dict exists $need $corner] && 0.8 * $delay < [dict get $need $corner]} {
@@ -304,7 +325,7 @@ if {$step eq "check"} {
         }
       }
       if {$covers && [lindex $delays 0] + 5.0 <= $setup_slack} {
-        set chosen $master
+        set chosen $masters
         break
       }
     }
@@ -313,11 +334,19 @@ if {$step eq "check"} {
       incr unmet
       continue
     }
+    if {[llength $chosen] > 1} {
+      puts "ECO $pin: short by $need, two delay cells $chosen"
+      incr pairs
+    }
+    # The routing session inserts each line's cell at the pin, so a second
+    # line for the same pin puts its cell after the first.
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $chosen $need $setup_slack]
+    foreach master $chosen {
+      puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $master $need $setup_slack]
+    }
   }
   close $handle
-  puts "ECO [expr {[dict size $needs] - $unmet}] delay cells chosen, endpoints without one: $unmet"
+  puts "ECO delay cells chosen for [expr {[dict size $needs] - $unmet}] endpoints, $pairs of them two in a row, endpoints without one: $unmet"
 }
 
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion_$step.rpt
