@@ -10,7 +10,7 @@ on the M9 straps.
 
 Figures marked with a run come from the routed database of that run. Run 09
 is the signed-off database of release 1.0. The present RTL mends the rates
-of mixed tile streams and is not signed off yet (run 12), so the hand-off
+of mixed tile streams and is not signed off yet (run 13), so the hand-off
 figures here are release 1.0's. Everything else follows from the scripts
 and the frozen outline.
 

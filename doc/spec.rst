@@ -398,8 +398,8 @@ The requirements estimate the block at about 50,000 cells and accept
 ``LANES`` from 32 to 64. The plane fit tests the tile in sections of ``LANES``
 pixels, so ``LANES`` must divide 64 and is 32 or 64 (at 48 every tile would be
 stored raw). We build it at 32, the value nearest the estimate. Synthesis
-gives 87,534 standard cells there (79,599 without buffers and tie cells),
-with 19,192 flops and 12,326.2 um2 of cell area. The RTL at freeze gave
+gives 87,710 standard cells there (79,781 without buffers and tie cells),
+with 19,192 flops and 12,354.9 um2 of cell area. The RTL at freeze gave
 82,880 cells and 11,651.5 um2. The plane fit's load register and the fill
 decoder's wider capture account for the difference.
 
@@ -411,19 +411,19 @@ reserves their LEF outlines of 8,379 um2.
 ========================  ======  ========================  ======  ========
 unit                      cells   without buffers and ties  flops   area um2
 ========================  ======  ========================  ======  ========
-``u_evict_intake``        13,307  12,520                    3,428   2,013.9
-``u_evict_staging``       383     383                       0       18.6
-``u_plane_fit``           26,062  24,249                    4,711   3,553.0
-``u_sector_writer``       11,541  9,917                     1,630   1,477.2
-``u_meta_cache``          5,205   4,677                     1,273   712.5
-``u_fill_request``        7,458   7,029                     2,741   1,271.3
-``u_fill_staging``        2,830   2,647                     659     375.7
-``u_fill_decoder``        17,510  15,558                    3,656   2,449.3
+``u_evict_intake``        13,316  12,533                    3,428   2,014.6
+``u_evict_staging``       391     391                       0       19.1
+``u_plane_fit``           26,106  24,306                    4,711   3,563.4
+``u_sector_writer``       11,591  9,965                     1,630   1,481.4
+``u_meta_cache``          5,173   4,656                     1,273   709.6
+``u_fill_request``        7,518   7,077                     2,741   1,277.4
+``u_fill_staging``        2,785   2,586                     659     379.7
+``u_fill_decoder``        17,586  15,647                    3,656   2,454.5
 ``u_pass_through``        2,726   2,182                     1,090   405.7
-reset and top-level glue  512     437                       4       48.9
-standard cells            87,534  79,599                    19,192  12,326.2
+reset and top-level glue  518     438                       4       49.4
+standard cells            87,710  79,781                    19,192  12,354.9
 SRAM macros (7)                                                     8,194.6
-total                                                               20,520.8
+total                                                               20,549.5
 ========================  ======  ========================  ======  ========
 
 The netlist is flat. Flops, clock gates and macros keep their unit in the
@@ -467,7 +467,7 @@ die    253.152 x 170.640  43,198 um2
 
 The floorplan's utilization was 51.9% at freeze, and 52.9% after placement
 (run 04). The present RTL fills 53.8% of the same core at the floorplan
-(run 12). The floorplan script sets this outline and no longer sizes it from
+(runs 12 and 13). The floorplan script sets this outline and no longer sizes it from
 the netlist.
 
 Placement
@@ -527,21 +527,24 @@ that their clock slew would pass 40 ps at SS on placement estimates is
 copied, and the copy hangs beside it on the same net, so a copy adds no
 stage. A gate's enable is launched by flops that arrive about 180 ps after
 the gate; a gate whose enable cone still misses setup after repair is
-clocked up to 100 ps later (four BUFx4). In run 07 setup repair met every
-enable and no gate needed them. On the routed layout, the clock ECO gives
+clocked up to 100 ps later (four BUFx4). In run 13 one gate needed them:
+the fill staging skid gate, whose enable holds the decoder's read decision,
+got four. On the routed layout, the clock ECO gives
 the far loads of any leaf with a clock pin over 60 ps at TT a BUFx4 of
 their own. A gate whose enable still misses setup at SS by more than 10 ps
 there gets one or two BUFx4 at its clock input, one for each 30 ps, as long
-as its latest flop stays within 50 ps of the mean. The fill staging return
-gate, whose enable comes from ``mx_return_valid``, is the case in view. A flop that arrives more than 50 ps before the mean at SS, the
+as its latest flop stays within 50 ps of the mean; in run 13 no gate needed
+one. A flop that arrives more than 50 ps before the mean at SS, the
 reference of the port skew limit, gets a chain of BUFx4 ahead of it, one
 for each 30 ps by which it is more than 20 ps early. After the ECO's route,
 a trim stage reads every register on a port path at SS; for one more than
 47 ps from the mean, the clock cells above it, nearest first, take a faster
 threshold if it is late or a slower one if it is early, with no new wire.
-The block should therefore reach a mean
-insertion of about 400 to 470 ps at SS,
-with the 10th to 90th percentile of the flops' arrivals within 100 ps. The
+The stage count gives a mean insertion of about 400 to 470 ps at SS, with
+the 10th to 90th percentile of the flops' arrivals within 100 ps. The tree
+builder's balancing buffers add to it: run 13's mean was 505.3 ps on
+placement estimates after the tree and 497.0 ps at SS on the extracted
+layout at the clock ECO. The
 SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
 50 ps input hold. ``make clock_tree_report`` measures the tree at each
 corner.
