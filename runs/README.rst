@@ -137,6 +137,15 @@ parasitics. Area is the standard cell and macro area that
      - 0 at global route
      - 0 after pass 4; the ECO's route 0 after pass 6
      - 24,617 (59%) at global route
+   * - 13
+     - 4af5b0e
+     - the decoder's read and ``mx_return_valid`` off three late paths; from an empty folder to the GDS, the views and the sign-off run
+     - -122.5 at global route before its repair, -16.7 after it; +16.9 after the ECO's setup repair; +20.2 final
+     - 0.0 final
+     - +9.6 SS, +6.0 TT, +1.0 FF final
+     - 0 at global route
+     - 0 after pass 6; the ECO's route 0 after pass 6
+     - 24,645 (60%) at global route
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
@@ -145,4 +154,5 @@ The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``08_clock_and_hold_eco.rst``, ``09_port_skew_trim.rst``,
 ``10_release_1_0_from_an_empty_folder.rst``,
 ``11_tree_and_hold_to_global_route.rst``,
-``12_mixed_kind_rates.rst``.
+``12_mixed_kind_rates.rst``,
+``13_late_paths_off_the_fill_read.rst``.

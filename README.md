@@ -10,32 +10,34 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of release 1.0's final database (run 09): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of release 1.0.1's final database (run 13): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Releases
 
 | release | commit | verdict | run |
 |---|---|---|---|
 | 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | in progress on this branch (RTL of 969de1d) | not signed off: run 12's final layout misses setup at SS by 16.1 ps and hold by up to 6.3 ps (FF) on the flow's own timing | 12 |
+| 1.0.1 | this branch (RTL of 4af5b0e) | not signed off: run 13's sign-off run fails `electrical` only, 3 pins at FF at 0.3207 ns of slew against 0.32 | 12, 13 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
 Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
 streams that mix tile kinds. `make signoff` at this commit builds it with
-release 1.0's flow, the outline set as frozen and one more edit in the clock
-ECO. Its rates and sizes below come from the testbench and synthesis at
-this commit, and its layout figures from run 12 at commit f7ee9c9 (the flow
-of this commit). Later commits change the testbench and documents only.
-Release 1.0 stays the released design until 1.0.1 signs off.
+release 1.0's flow, the outline set as frozen, a late-enable stage in the
+clock ECO, two delay cells in a row where one does not cover a hold
+shortfall, and up to 12 threads. Its rates below come from the testbench at
+this commit, and its layout and sign-off figures from run 13 (RTL of
+4af5b0e, flow of d65b3d4, the flow of this commit). Release 1.0 stays the released design until 1.0.1 signs off.
 
 ## Release 1.0.1
 
 The plane fit reads the next tile into a load register while the trial
 tile is tested, and the fill decoder's fetch stage reads a raw fill's first
 sector ahead (specification, Plane fit pipeline and Fill staging). Run 12
-laid this RTL out from an empty folder through the ECO, the trim stage,
-fill and the final extraction, and was stopped before the GDS and the
-sign-off run. Its record is `runs/12_mixed_kind_rates.rst`.
+laid the first version of this RTL out and missed setup and hold on paths
+from the decoder's read and from `mx_return_valid`. Commit 4af5b0e takes
+both off those paths with no change at any port. Run 13 laid it out from an
+empty folder to the GDS, the views and the sign-off run. Its record is
+`runs/13_late_paths_off_the_fill_read.rst`.
 
 | target | specification | this commit |
 |---|---|---|
@@ -43,16 +45,26 @@ sign-off run. Its record is `runs/12_mixed_kind_rates.rst`.
 | fill rate, compressed | 4 cycles a tile, in any mix | 4.00; 10 cycles a compressed and raw pair, 14 a group of two compressed and one raw |
 | fill rate, raw | 6 cycles a tile, in any mix | 6.00 |
 | fill latency | 8 cycles | 7 |
-| size | about 50,000 cells (estimate), `LANES` 32 or 64 | 87,534 synthesized cells (79,599 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit) |
-| outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 54.8% placed, 59% at global routing (run 12) |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.5% of branches; 27 of 30 and 20 of 20 (`make test`) |
-| setup | 1.000 ns in `func` at SS | run 12, final: -16.1 ps at SS (TNS -20.8 ps), at the write data of `u_fill_staging.g_macro[1]`, and -4.7 ps at the enable of `u_fill_decoder.u_emit_plane_gate`; +164.3 ps at TT, +209.0 ps at FF; `shift` +4.063 ns at SS |
-| hold | met at every corner | run 12, final: -4.8 ps at SS, -2.7 ps at TT, -6.3 ps at FF (TNS -51.1 ps), the worst at each corner on `u_fill_staging.return_data` registers fed by `mx_return_data`; `shift` +36.1 ps |
-| routing | no overflow, no router violation | run 12: 0 overflow at global routing; 0 violations after detailed routing (pass 4) and after the ECO's route (pass 6) |
-| port skew | 50 ps | run 12: 46.7 ps at SS on the trim stage's reading |
+| size | about 50,000 cells (estimate), `LANES` 32 or 64 | 87,710 synthesized cells (79,781 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit) |
+| outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 55% placed, 60% at global routing (run 13) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.55% of branches; 27 of 30 and 20 of 20 (`make test-function`) |
+| setup | 1.000 ns in `func` at SS | run 13, final (flow's reading, one corner a session): +20.2 ps at SS, +135.8 ps at TT, +186.7 ps at FF; `shift` +4.028 ns at SS. Sign-off's `slack` check passes |
+| hold | met at every corner | run 13, final: +9.6 ps at SS, +6.0 ps at TT, +1.0 ps at FF; `shift` +14.4 ps at FF. Sign-off's `slack` check passes |
+| routing | no overflow, no router violation | run 13: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6) |
+| port skew | 50 ps | run 13: 51.3 ps at SS on `u_fill_staging.return_valid_reg` on the trim stage's reading, which found no swap for it. Sign-off's `clocks` check, which judges it, had not ended when this commit was written |
 
-Power, IR drop, DRC, LVS, electrical limits, gate-level runs and the
-clock tree have not been measured on 1.0.1's layout.
+Run 13's sign-off run (`--record`) failed one check. `electrical` finds
+three input pins on one net (`net3731`, a BUFx10 driving 70 loads over
+about 29 x 24 um) at 0.3207 ns of slew at FF, in `func` and `shift`,
+against a limit of 0.32 ns. Every other check that had ended when this
+commit was written passed (lock, size, structure, design, bench, placement,
+crossings, coverage, equiv, lvs, gatesim, grid, power, macros, mutants,
+parasitics, drc, slack, corners, ir and rtl), among them `slack`, `corners`, `drc`, `lvs`,
+`power`, `ir`, `gatesim`, `equiv` and `rtl`. `make checks` passed beside
+it. The checks `routing`, `clocks`, `sdc`, `constrained`, `exceptions`,
+`levels`, `goals`, `faults` and `record` had not ended, and their results
+are not known. The record written by that run is not committed, so
+`runs/signoff.csv` is still release 1.0's.
 
 ### Throughput by stream
 
@@ -103,7 +115,7 @@ signed off, and nothing of it has run on the present RTL.
 
 ## Status
 
-The RTL is that of commit 969de1d with `LANES` = 32. The outline was fixed
+The RTL is that of commit 4af5b0e with `LANES` = 32. The outline was fixed
 at RTL freeze (commit 1d6818f) and is kept. An RTL change needs a reason
 from a report, a review or a failing test.
 
@@ -122,6 +134,9 @@ Closed:
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes.
 - Release 1.0: `SIGNOFF PASS` (runs 09 and 10).
+- Release 1.0.1's layout (run 13): from an empty folder to the GDS and the
+  views, with 0 overflow, 0 router violations, and setup and hold met at
+  SS, TT and FF on the flow's own final timing.
 - Routing that repeats: `pin_access` runs with one thread before each
   router, which keeps its result.
 - The project's own checks, each with a failure test (`make checks`): scan
@@ -132,15 +147,17 @@ Closed:
 
 Open:
 
-- Release 1.0.1 is not signed off. On run 12's routed layout the path from
-  the fill decoder's fetch slot through the arrival lookup, the read valid
-  and the fill staging write select to the SRAM write data misses setup at
-  SS by 16.1 ps, and the return data registers miss hold by up to 6.3 ps
-  at FF after the clock ECO delayed their gate. The next change takes the arrival
-  lookup off that path and the return gate's enable off `mx_return_valid`
-  (run 12's record), then lays the block out again.
-- Power, IR drop, DRC, LVS, the electrical limits, the gate-level runs and
-  the clock tree of 1.0.1 are not measured.
+- Release 1.0.1 is not signed off. On run 13's final layout, sign-off's
+  `electrical` check finds three pins 0.7 ps over the 0.32 ns slew limit at
+  FF, all on `net3731`. A threshold swap of its driver, which keeps every
+  wire, is the planned fix, as a scripted stage before fill, followed by
+  the final stage, the views and the sign-off run again.
+- The trim stage reads a port skew of 51.3 ps at SS on
+  `u_fill_staging.return_valid_reg` and found no swap for it.
+- The fill staging skid gate's enable still holds the decoder's read
+  decision. Setup repair clocks the gate 100 ps later (four BUFx4), and the
+  skid data registers then need two delay cells each at FF. Taking the read
+  off that enable is an RTL change and waits for a reason from a report.
 - Three mutants survive the testbench, and each is argued to change no
   port: an inverted clock on one fill in-flight table entry's gate, which
   loads the value that it would load at the next edge while the entry is
