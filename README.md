@@ -17,7 +17,7 @@ The picture shows the placed cells (blue) and the seven macros (grey) of release
 | release | commit | verdict | run |
 |---|---|---|---|
 | 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | this branch (RTL of 4af5b0e) | not signed off: run 13's sign-off run fails `electrical` only, 3 pins at FF at 0.3207 ns of slew against 0.32 | 12, 13 |
+| 1.0.1 | this branch (RTL of 4af5b0e) | not signed off: run 13's sign-off run fails `electrical` (3 pins at FF at 0.3207 ns of slew against 0.32); nine checks had not ended | 12, 13 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
 Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
@@ -26,7 +26,8 @@ release 1.0's flow, the outline set as frozen, a late-enable stage in the
 clock ECO, two delay cells in a row where one does not cover a hold
 shortfall, and up to 12 threads. Its rates below come from the testbench at
 this commit, and its layout and sign-off figures from run 13 (RTL of
-4af5b0e, flow of d65b3d4, the flow of this commit). Release 1.0 stays the released design until 1.0.1 signs off.
+4af5b0e, flow of d65b3d4, the flow of this commit). Release 1.0 stays the
+released design until 1.0.1 signs off.
 
 ## Release 1.0.1
 
@@ -53,14 +54,13 @@ empty folder to the GDS, the views and the sign-off run. Its record is
 | routing | no overflow, no router violation | run 13: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6) |
 | port skew | 50 ps | run 13: 51.3 ps at SS on `u_fill_staging.return_valid_reg` on the trim stage's reading, which found no swap for it. Sign-off's `clocks` check, which judges it, had not ended when this commit was written |
 
-Run 13's sign-off run (`--record`) failed one check. `electrical` finds
+Run 13's sign-off run (`--record`) failed `electrical`, which finds
 three input pins on one net (`net3731`, a BUFx10 driving 70 loads over
 about 29 x 24 um) at 0.3207 ns of slew at FF, in `func` and `shift`,
 against a limit of 0.32 ns. Every other check that had ended when this
 commit was written passed (lock, size, structure, design, bench, placement,
 crossings, coverage, equiv, lvs, gatesim, grid, power, macros, mutants,
-parasitics, drc, slack, corners, ir and rtl), among them `slack`, `corners`, `drc`, `lvs`,
-`power`, `ir`, `gatesim`, `equiv` and `rtl`. `make checks` passed beside
+parasitics, drc, slack, corners, ir and rtl). `make checks` passed beside
 it. The checks `routing`, `clocks`, `sdc`, `constrained`, `exceptions`,
 `levels`, `goals`, `faults` and `record` had not ended, and their results
 are not known. The record written by that run is not committed, so
