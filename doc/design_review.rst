@@ -213,11 +213,13 @@ from the testbench on the mended RTL.
        cost.
      - not covered by a rate test
    * - DR-18
-     - One-plane tiles leave the fit every 7 cycles while intake is idle, so
-       16 update queue entries cover a 105-cycle metadata miss, not 120.
+     - One-plane tiles leave the fit every 7 cycles while intake is idle,
+       not 8, so the miss that 16 update queue entries cover is not the
+       plan's 120 cycles.
      - low
      - No RTL change. A longer miss holds the fit for the difference and loses
-       no data. The specification gives the figure.
+       no data. The specification gives the miss that is covered and where
+       it is counted from.
      - bench run ``metadata`` for the data
    * - DR-19
      - If the copy into the tile register were enabled from the last pass's

@@ -215,8 +215,11 @@ Reset
 
 ``rst_n`` must stay low for at least 4 cycles of a running ``clk``. While it is
 low, and until the 256-cycle tag sweep after it ends, all ready and valid
-outputs on the west and east edges are low, and so is ``dc_idle``. The
-readies and ``dc_idle`` rise at the 260th rising edge of ``clk`` at which
-``rst_n`` is high, so the first transfer can take place at the 261st. The
-pass-through is not reset. Words on ``pt_in`` keep arriving on ``pt_out``
-exactly two cycles later through a reset.
+outputs on the west and east edges are low, and so is ``dc_idle``.
+``dc_evict_ready``, ``dc_fill_req_ready``, ``mx_return_ready`` and
+``dc_idle`` rise at the 260th rising edge of ``clk`` at which ``rst_n`` is
+high, so the first transfer can take place at the 261st.
+``mx_meta_return_ready`` is high only while a line read is outstanding: it
+rises at the edge that takes the read and falls at the edge that takes the
+return. The pass-through is not reset. Words on ``pt_in`` keep arriving on
+``pt_out`` exactly two cycles later through a reset.

@@ -199,9 +199,11 @@ Eviction side
 * The update queue holds 16 entries. Tiles covered by one plane can leave the
   fit every 7 cycles while intake is idle, and 7 and 14 cycles apart in turn
   at 64 lanes (7 and 15 at 32 lanes) while intake writes, because its writes
-  take the staging port ahead of the fit's loads. 16 entries cover a
-  metadata miss of 105 cycles at the faster pace without stalling the fit.
-  A longer miss holds the fit for the difference.
+  take the staging port ahead of the fit's loads. At the faster pace, with
+  the tiles that the sector writer and the fit hold beside the 16 entries,
+  a metadata miss of up to 125 cycles (126 at 64 lanes), counted from the
+  edge that takes the line read to the edge that takes its return, does not
+  hold the fit. A longer miss holds it for the difference.
 
 Fill side
 ~~~~~~~~~
