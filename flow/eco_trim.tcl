@@ -21,11 +21,21 @@ source [file join [file dirname [info script]] timing.tcl]
 # the buffer that clocks the endpoint gets a faster one, so that it captures
 # earlier. A last session at SS reads the result, and the swaps are then
 # made on the routed database.
+#
+# Slew: in run 13 three loads of a BUFx10 with 70 loads over 29 by 24 um read
+# 320.7 ps at FF against the 320 ps limit, with 15 ps at the driver, so the
+# wire makes nearly all of it. Before the hold swaps, the FF session gives
+# every driver of a pin within 5 ps of the limit a faster threshold, up to
+# SLVT, which took those pins to 318.2 ps on sign-off's extraction. The FF
+# and SS sessions stop if any pin is still over the limit.
 set step $::env(ECO_STEP)
 set spef $build/5_2_trim_input.spef
 set skew_file $build/reports/5_2_trim_skew_swaps.txt
 set setup_file $build/reports/5_2_trim_setup_swaps.txt
 set hold_file $build/reports/5_2_trim_hold_swaps.txt
+set slew_file $build/reports/5_2_trim_slew_swaps.txt
+set slew_limit 320.0
+set slew_margin 5.0
 set order {SL L R}
 set skew_limit 47.0
 
@@ -256,9 +266,64 @@ proc report_port_skew {registers} {
   puts [format "TRIM port skew %+.1f ps at SS on %s" $worst $name]
 }
 
+# SLEW
+# Pins whose slew is over the limit given, from the violator report of a
+# limit set on the design for this session only.
+proc slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  set file $::build/reports/5_2_trim_slew.txt
+  report_check_types -max_slew -violators > $file
+  set_max_transition $::slew_limit [current_design]
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+/\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $line -> pin limit_read slew]} {
+      lappend pins [list $pin $slew]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      stop "unparsed slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+proc mend_slew {handle} {
+  set swapped {}
+  foreach item [slew_pins [expr {$::slew_limit - $::slew_margin}]] {
+    lassign $item pin slew
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $driver in $swapped} continue
+    set master [flavor_step $driver -1]
+    if {$master eq ""} {
+      puts [format "TRIM nothing left to swap for the slew of %s at %.1f ps" $pin $slew]
+      continue
+    }
+    puts $handle [list [$driver getName] [[$driver getMaster] getName] $master $pin $slew]
+    replace_cell [$driver getName] $master
+    lappend swapped $driver
+  }
+  return $swapped
+}
+
+proc check_slew {corner} {
+  set over [slew_pins $::slew_limit]
+  set worst [lindex [lsort -real -decreasing -index 1 [concat $over {{none 0.0}}]] 0]
+  set near [slew_pins [expr {$::slew_limit - $::slew_margin}]]
+  puts [format "TRIM slew at %s: %d pins over %.0f ps, %d within %.0f ps of it" $corner [llength $over] $::slew_limit [llength $near] $::slew_margin]
+  if {[llength $over] > 0} {
+    stop "slew at $corner: [llength $over] pins over $::slew_limit ps, worst [lindex $worst 0] at [lindex $worst 1] ps"
+  }
+}
+
 if {$step eq "apply"} {
   set count 0
-  foreach file [list $skew_file $setup_file $hold_file] {
+  foreach file [list $skew_file $setup_file $slew_file $hold_file] {
     set handle [open $file]
     foreach swap [split [string trim [read $handle]] \n] {
       if {$swap eq ""} continue
@@ -307,16 +372,22 @@ if {$step eq "setup"} {
 } elseif {$step eq "hold"} {
   apply_swaps $skew_file
   set keep [lmap swap [apply_swaps $setup_file] {[block] findInst [lindex $swap 0]}]
+  set handle [open $slew_file w]
+  lappend keep {*}[mend_slew $handle]
+  close $handle
   set handle [open $hold_file w]
   foreach pin [endpoints min 1] {
     mend $handle min $pin 1.0 1 $keep
   }
   close $handle
+  check_slew FF
 } else {
   apply_swaps $skew_file
   apply_swaps $setup_file
+  apply_swaps $slew_file
   apply_swaps $hold_file
   report_port_skew [port_registers]
+  check_slew SS
 }
 report_slack "TRIM $step after"
 global_route -end_incremental
