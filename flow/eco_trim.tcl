@@ -8,7 +8,11 @@ source [file join [file dirname [info script]] timing.tcl]
 # than 47 ps away swaps the clock cells above it, nearest first, to a faster
 # threshold if late or a slower one if early, until it is within 47 ps. The
 # limit sits 3 ps inside sign-off's 50 ps because this session reads a late
-# register about 3 ps further from the mean than sign-off does.
+# register about 3 ps further from the mean than sign-off does. A swap above
+# many flops moves the mean, so the registers are read again against the
+# new mean, up to four passes, until a pass makes no swap. In run 13 one pass
+# left u_fill_staging.return_valid_reg at +51.3 ps, since later swaps took
+# the mean from 500.2 to 495.7 ps.
 #
 # The ECO's new route can leave small misses: setup at SS on SRAM data pins,
 # whose HB1xp67 cells drive the SRAM pin's 6 fF where the ECO counted
@@ -225,29 +229,34 @@ proc clock_cells {inst} {
 }
 
 proc mend_skew {handle} {
-  set mean [mean_arrival]
   set registers [port_registers]
-  puts [format "TRIM port registers %d, mean arrival %.1f ps" [llength $registers] $mean]
-  foreach inst $registers {
-    for {set round 0} {$round < 6} {incr round} {
-      set offset [expr {[clock_arrival $inst] - $mean}]
-      if {abs($offset) <= $::skew_limit} break
-      set direction [expr {$offset > 0 ? -1 : 1}]
-      set chosen ""
-      foreach cell [clock_cells $inst] {
-        if {[flavor_step $cell $direction] ne ""} {
-          set chosen $cell
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set mean [mean_arrival]
+    set swaps 0
+    puts [format "TRIM pass %d: port registers %d, mean arrival %.1f ps" $pass [llength $registers] $mean]
+    foreach inst $registers {
+      for {set round 0} {$round < 6} {incr round} {
+        set offset [expr {[clock_arrival $inst] - $mean}]
+        if {abs($offset) <= $::skew_limit} break
+        set direction [expr {$offset > 0 ? -1 : 1}]
+        set chosen ""
+        foreach cell [clock_cells $inst] {
+          if {[flavor_step $cell $direction] ne ""} {
+            set chosen $cell
+            break
+          }
+        }
+        if {$chosen eq ""} {
+          puts [format "TRIM nothing left to swap above %s at %+.1f ps" [$inst getName] $offset]
           break
         }
+        set master [flavor_step $chosen $direction]
+        puts $handle [list [$chosen getName] [[$chosen getMaster] getName] $master [$inst getName] [format %.1f $offset]]
+        replace_cell [$chosen getName] $master
+        incr swaps
       }
-      if {$chosen eq ""} {
-        puts [format "TRIM nothing left to swap above %s at %+.1f ps" [$inst getName] $offset]
-        break
-      }
-      set master [flavor_step $chosen $direction]
-      puts $handle [list [$chosen getName] [[$chosen getMaster] getName] $master [$inst getName] [format %.1f $offset]]
-      replace_cell [$chosen getName] $master
     }
+    if {$swaps == 0} break
   }
   report_port_skew $registers
 }
