@@ -7,12 +7,13 @@ source [file join [file dirname [info script]] timing.tcl]
 # port path at SS against the mean over all flops, and for each one more
 # than 47 ps away swaps the clock cells above it, nearest first, to a faster
 # threshold if late or a slower one if early, until it is within 47 ps. The
-# limit sits 3 ps inside sign-off's 50 ps because this session reads a late
-# register about 3 ps further from the mean than sign-off does. A swap above
-# many flops moves the mean, so the registers are read again against the
-# new mean, up to four passes, until a pass makes no swap. In run 13 one pass
-# left u_fill_staging.return_valid_reg at +51.3 ps, since later swaps took
-# the mean from 500.2 to 495.7 ps.
+# limit sits 3 ps inside sign-off's 50 ps, which reads a late register up to
+# 3 ps nearer the mean than this session does (in run 13, 50.8 ps against
+# this session's 51.3 ps). A swap above many flops moves the mean, so the
+# registers are read again against the new mean, up to four passes, until a
+# pass makes no swap. In run 13 one pass left
+# u_fill_staging.return_valid_reg at +51.3 ps, since later swaps took the
+# mean from 500.2 to 495.7 ps.
 #
 # The ECO's new route can leave small misses: setup at SS on SRAM data pins,
 # whose HB1xp67 cells drive the SRAM pin's 6 fF where the ECO counted
