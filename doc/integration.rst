@@ -8,11 +8,10 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked with a run come from the routed database of that run. Run 09
-is the signed-off database of release 1.0. The present RTL mends the rates
-of mixed tile streams and is not signed off yet (run 13), so the hand-off
-figures here are release 1.0's. Everything else follows from the scripts
-and the frozen outline.
+Figures marked with a run come from the routed database of that run. Run 14
+is the signed-off database of release 1.0.1, the present RTL, built on run
+13's route. Everything else follows from the scripts and the frozen
+outline.
 
 Hand-off views
 --------------
@@ -100,9 +99,9 @@ M8     1.6         10.8      mesh, each pair over an M6 pair
 M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
-Static IR drop inside the block is 1.18% on VDD and 1.14% on VSS (8.2 mV)
-with the supply fed at the M9 pins (run 09), against a limit of 2% a rail. The drop in the chip grid up
-to the pins adds to this figure. The chip must therefore budget its drop to
+Static IR drop inside the block is 1.44% on VDD (10.1 mV) and 1.28% on VSS
+with the supply fed at the M9 pins (run 14), against a limit of 2% a rail.
+The drop in the chip grid up to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
 ``fakeram7_64x256`` and the ``fakeram_256x64``, and 1 mW for the
@@ -118,27 +117,27 @@ is no other clock. The functional mode runs at 1.0 GHz and scan shift at
 
 Insertion delay from the ``clk`` pin to the flops, from ``make
 clock_tree_report`` on the extracted final database with late arrivals
-(run 09):
+(run 14):
 
-======  ====================  ====================  ============  ======================
-corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs ahead of mean ps
-======  ====================  ====================  ============  ======================
-SS      406.0 to 555.8        427.1 to 490.3        455.2         12.8 to 50.7
-TT      298.1 to 419.9        318.8 to 361.7        337.1         6.5 to 38.8
-FF      237.6 to 344.1        256.9 to 290.5        271.2         3.4 to 32.9
-======  ====================  ====================  ============  ======================
+======  ====================  ====================  ============  =========================
+corner  min to max ps         10th to 90th pct ps   mean ps       SRAMs from the mean ps
+======  ====================  ====================  ============  =========================
+SS      443.2 to 606.9        461.5 to 532.6        495.4         46.9 ahead to 4.0 ahead
+TT      329.7 to 461.3        344.9 to 397.8        367.6         37.8 ahead to 5.2 behind
+FF      262.9 to 381.2        278.4 to 326.6        296.4         32.8 ahead to 9.4 behind
+======  ====================  ====================  ============  =========================
 
-Sign-off measures a port skew of 42.4 ps at SS, 29.8 ps at TT and 25.1 ps at
-FF (run 09), against 50 ps: every register on a port path is clocked within
-that of the mean. Clock slew at TT is at most 58.8 ps, under its 60 ps
-limit.
-The SRAM clocks are placed ahead of the flops on purpose, to ease
-the hold of the macro inputs and the setup of their read data.
+Sign-off measures a port skew of 46.2 ps at SS, 46.9 ps at TT and 49.2 ps at
+FF (run 14), against 50 ps: every register on a port path is clocked within
+that of the mean. Clock slew at TT is at most 59.8 ps, under its 60 ps
+limit. The SRAM clocks are placed ahead of the flops' mean on purpose, to
+ease the hold of the macro inputs and the setup of their read data; fill
+staging macro 0 stands at the mean.
 
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 426.5 ps at SS, 316.2 ps at TT and 254.6 ps at FF (run 09). The
+that mean at 464.6 ps at SS, 345.1 ps at TT and 278.5 ps at FF (run 14). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -195,8 +194,8 @@ Scan
 ----
 
 The block has full scan in 16 chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]`` through all flops except the two synchronizer stages, 1,093
-or 1,094 flops a chain (run 06). Each link runs from QN to SI, so the data is
+``scan_out[k]`` through all flops except the two synchronizer stages, 1,199
+or 1,200 flops a chain (run 13). Each link runs from QN to SI, so the data is
 inverted at each stage of a chain. Chains 0 to 7 have their pins west of the
 pass-through pins and chains 8 to 15 east of them.
 
@@ -248,15 +247,16 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (61.06 mW at sign-off, run 09).
+macros are estimates too (60.35 mW at sign-off, run 14).
 
 Open items
 ----------
 
-The block is signed off (run 09, ``SIGNOFF PASS``) and released as 1.0.
-No item is pending. What the chip team should know:
+Release 1.0.1 is signed off (run 14, ``SIGNOFF PASS``). No item is
+pending. What the chip team should know:
 
-* Margins are thin: hold at FF is +1.5 ps, on a scan link inside the
-  block; setup at SS is +7.4 ps; port skew at SS is 42.4 ps against 50 ps.
+* Margins are thin: port skew at FF is 49.2 ps against 50 ps; clock slew at
+  TT is 59.8 ps against 60 ps; signal slew at FF is 318.2 ps against
+  320 ps; hold at FF is +1.0 ps and setup at SS +5.4 ps.
 * Every timing figure through a macro rests on the macros' typical views,
   with a 10% derate, and is an estimate.

@@ -146,6 +146,15 @@ parasitics. Area is the standard cell and macro area that
      - 0 at global route
      - 0 after pass 6; the ECO's route 0 after pass 6
      - 24,645 (60%) at global route
+   * - 14
+     - 4af5b0e
+     - run 13's route with the trim stage again (slew and port skew swaps), fill to the views and the sign-off run: ``SIGNOFF PASS``
+     - +5.4 final
+     - 0.0 final
+     - +5.9 SS, +5.4 TT, +1.0 FF final
+     - run 13's
+     - run 13's; 0 at sign-off
+     - run 13's
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
@@ -155,4 +164,5 @@ The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``10_release_1_0_from_an_empty_folder.rst``,
 ``11_tree_and_hold_to_global_route.rst``,
 ``12_mixed_kind_rates.rst``,
-``13_late_paths_off_the_fill_read.rst``.
+``13_late_paths_off_the_fill_read.rst``,
+``14_slew_and_port_skew_swaps.rst``.

@@ -10,24 +10,27 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of release 1.0.1's final database (run 13): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of release 1.0.1's final database (run 14, whose cells stand where run 13 placed them): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
 
 ## Releases
 
 | release | commit | verdict | run |
 |---|---|---|---|
 | 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | this branch (RTL of 4af5b0e) | not signed off: run 13's sign-off run fails `electrical` (3 pins at FF at 0.3207 ns of slew against 0.32); nine checks had not ended | 12, 13 |
+| 1.0.1 | this branch (RTL of 4af5b0e) | `SIGNOFF PASS`: sign-off run (`--record`) at 31f7099; the release run has not been run yet | 12, 13, 14 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
 Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
 streams that mix tile kinds. `make signoff` at this commit builds it with
 release 1.0's flow, the outline set as frozen, a late-enable stage in the
 clock ECO, two delay cells in a row where one does not cover a hold
-shortfall, and up to 12 threads. Its rates below come from the testbench at
-this commit, and its layout and sign-off figures from run 13 (RTL of
-4af5b0e, flow of d65b3d4, the flow of this commit). Release 1.0 stays the
-released design until 1.0.1 signs off.
+shortfall, threshold swaps in the trim stage for slew and for port skew
+read again until they settle, and up to 12 threads. Its rates below come
+from the testbench at this commit. Its layout figures come from runs 13 and
+14: run 13 built it from an empty folder to the ECO's route (RTL of
+4af5b0e), and run 14 ran the trim stage of 31f7099 on that route, then
+fill, the final stage, the views and the sign-off run. `runs/signoff.csv`
+is run 14's record.
 
 ## Release 1.0.1
 
@@ -37,8 +40,11 @@ sector ahead (specification, Plane fit pipeline and Fill staging). Run 12
 laid the first version of this RTL out and missed setup and hold on paths
 from the decoder's read and from `mx_return_valid`. Commit 4af5b0e takes
 both off those paths with no change at any port. Run 13 laid it out from an
-empty folder to the GDS, the views and the sign-off run. Its record is
-`runs/13_late_paths_off_the_fill_read.rst`.
+empty folder to the GDS. Its sign-off failed on signal slew at FF (three
+pins at 320.7 ps against 320) and port skew (50.8 ps against 50). Run 14
+mended both by threshold swaps on run 13's route, which keep every wire,
+and signed it off. The records are `runs/13_late_paths_off_the_fill_read.rst`
+and `runs/14_slew_and_port_skew_swaps.rst`.
 
 | target | specification | this commit |
 |---|---|---|
@@ -49,22 +55,17 @@ empty folder to the GDS, the views and the sign-off run. Its record is
 | size | about 50,000 cells (estimate), `LANES` 32 or 64 | 87,710 synthesized cells (79,781 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit) |
 | outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 55% placed, 60% at global routing (run 13) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.55% of branches; 27 of 30 and 20 of 20 (`make test-function`) |
-| setup | 1.000 ns in `func` at SS | run 13, final (flow's reading, one corner a session): +20.2 ps at SS, +135.8 ps at TT, +186.7 ps at FF; `shift` +4.028 ns at SS. Sign-off's `slack` check passes |
-| hold | met at every corner | run 13, final: +9.6 ps at SS, +6.0 ps at TT, +1.0 ps at FF; `shift` +14.4 ps at FF. Sign-off's `slack` check passes |
-| routing | no overflow, no router violation | run 13: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6) |
-| port skew | 50 ps | run 13: 51.3 ps at SS on `u_fill_staging.return_valid_reg` on the trim stage's reading, which found no swap for it. Sign-off's `clocks` check, which judges it, had not ended when this commit was written |
+| setup | 1.000 ns in `func` at SS | run 14, sign-off: +5.4 ps at SS, +136.8 ps at TT, +186.5 ps at FF; `shift` at least +4.029 ns (flow's final timing) |
+| hold | met at every corner | run 14, sign-off: +5.9 ps at SS, +5.4 ps at TT, +1.0 ps at FF; `shift` at least +14.4 ps (flow's final timing) |
+| routing | no overflow, no router violation | run 13: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6). Run 14, sign-off: 0 violations, opens or shorts |
+| port skew | sign-off's 50 ps at port registers | run 14, sign-off: 46.2 ps at SS, 46.9 ps at TT, 49.2 ps at FF |
+| slew | sign-off's limits: Liberty's 320 ps, 60 ps on clock pins at TT | run 14, sign-off: at most 318.2 ps at FF; clock pins at most 59.8 ps at TT |
+| IR drop | 2% a rail | run 14, sign-off: 1.44% on VDD, 1.28% on VSS |
 
-Run 13's sign-off run (`--record`) failed `electrical`, which finds
-three input pins on one net (`net3731`, a BUFx10 driving 70 loads over
-about 29 x 24 um) at 0.3207 ns of slew at FF, in `func` and `shift`,
-against a limit of 0.32 ns. Every other check that had ended when this
-commit was written passed (lock, size, structure, design, bench, placement,
-crossings, coverage, equiv, lvs, gatesim, grid, power, macros, mutants,
-parasitics, drc, slack, corners, ir and rtl). `make checks` passed beside
-it. The checks `routing`, `clocks`, `sdc`, `constrained`, `exceptions`,
-`levels`, `goals`, `faults` and `record` had not ended, and their results
-are not known. The record written by that run is not committed, so
-`runs/signoff.csv` is still release 1.0's.
+Run 14's sign-off run (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`)
+ended `SIGNOFF PASS`, with 28 checks passed and `make checks` passed beside
+it (`runs/14_signoff_excerpt.txt`). It puts power at 60.35 mW at TT on the
+workload run, 39.54 mW of it the macros' stated figures.
 
 ### Throughput by stream
 
@@ -135,8 +136,12 @@ Closed:
   of its inputs changes.
 - Release 1.0: `SIGNOFF PASS` (runs 09 and 10).
 - Release 1.0.1's layout (run 13): from an empty folder to the GDS and the
-  views, with 0 overflow, 0 router violations, and setup and hold met at
-  SS, TT and FF on the flow's own final timing.
+  views, with 0 overflow and 0 router violations.
+- Release 1.0.1's sign-off (run 14): `SIGNOFF PASS` with `--record`, after
+  the trim stage's threshold swaps for signal slew (one driver to SLVT) and
+  for port skew (74 clock cells over four passes), which keep every wire.
+  The trim stage's slew check stops on any pin over 320 ps, and stopped on
+  run 13's final layout.
 - Routing that repeats: `pin_access` runs with one thread before each
   router, which keeps its result.
 - The project's own checks, each with a failure test (`make checks`): scan
@@ -147,13 +152,13 @@ Closed:
 
 Open:
 
-- Release 1.0.1 is not signed off. On run 13's final layout, sign-off's
-  `electrical` check finds three pins 0.7 ps over the 0.32 ns slew limit at
-  FF, all on `net3731`. A threshold swap of its driver, which keeps every
-  wire, is the planned fix, as a scripted stage before fill, followed by
-  the final stage, the views and the sign-off run again.
-- The trim stage reads a port skew of 51.3 ps at SS on
-  `u_fill_staging.return_valid_reg` and found no swap for it.
+- Release 1.0.1's release run (`--release`) has not been run yet.
+- The margins at sign-off are thin (run 14): port skew at FF by 0.8 ps,
+  clock pin slew at TT by 0.2 ps, signal slew at FF by 1.8 ps (the loads
+  of one BUFx10 with 70 loads, where the wire makes nearly all of it), hold
+  at FF by 1.0 ps and setup at SS by 5.4 ps.
+- CI took 2,090 s at its last landing, over its aim of about 20 minutes.
+  Global placement is most of it (1,046 s at 12 threads in run 13).
 - The fill staging skid gate's enable still holds the decoder's read
   decision. Setup repair clocks the gate 100 ps later (four BUFx4), and the
   skid data registers then need two delay cells each at FF. Taking the read
