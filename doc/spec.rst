@@ -542,14 +542,16 @@ for each 30 ps by which it is more than 20 ps early. After the ECO's route,
 a trim stage reads every register on a port path at SS; for one more than
 47 ps from the mean, the clock cells above it, nearest first, take a faster
 threshold if it is late or a slower one if it is early, with no new wire.
-The stage count gives a mean insertion of about 400 to 470 ps at SS, with
-the 10th to 90th percentile of the flops' arrivals within 100 ps. The tree
-builder's balancing buffers add to it: run 13's mean was 505.3 ps on
-placement estimates after the tree and 497.0 ps at SS on the extracted
-layout at the clock ECO. The
-SRAM clocks stand 0 to 50 ps ahead of the flops' mean, which eases their
-50 ps input hold. ``make clock_tree_report`` measures the tree at each
-corner.
+It reads the registers again against the new mean until a pass makes no
+swap, at most four passes. The stage count gives a mean insertion of about
+400 to 470 ps at SS, with the 10th to 90th percentile of the flops'
+arrivals within 100 ps. The tree builder's balancing buffers add to it:
+run 13's mean was 505.3 ps on placement estimates after the tree and
+497.0 ps at SS on the extracted layout at the clock ECO, and 495.4 ps on
+the final layout of run 14. The SRAM clocks stand up to 50 ps ahead of the
+flops' mean, which eases their 50 ps input hold; in run 14 fill staging
+macro 0 stands 4.0 ps ahead of it at SS and 9.4 ps behind it at FF.
+``make clock_tree_report`` measures the tree at each corner.
 
 Routing
 ~~~~~~~
@@ -559,6 +561,12 @@ and the ECO's route, and the detailed router keeps what it found. With
 eight threads the access patterns of an instance come in an order that
 differs between runs. Whether the detailed router itself repeats exactly at
 a fixed thread count has not been shown by two routes of one database.
+
+After the ECO's route, the trim stage gives the driver of every pin within
+5 ps of the 320 ps slew limit at FF a faster threshold, with no new wire,
+and stops on any pin over the limit at FF or SS. In run 14 one driver
+needed it: a BUFx10 with 70 loads over about 29 x 24 um, whose wire makes
+nearly all of the slew (318.2 ps at FF after the swap).
 
 Power grid
 ~~~~~~~~~~
