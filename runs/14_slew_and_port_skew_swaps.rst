@@ -133,3 +133,13 @@ checks that had not ended there: ``clocks`` failed on the port skew above
 (50.8 ps), ``routing``, ``sdc``, ``constrained`` and ``exceptions`` passed,
 and ``goals`` failed only because that run measured none of the figures
 that it judges (it ran no ``bench`` or ``size``).
+
+Release run
+-----------
+
+At commit cb6674c, which adds this run's ``runs/signoff.csv`` and records,
+``signoff run signoff/dtc.toml --release -j 12`` on the same build ended
+``SIGNOFF PASS``: 29 checks passed, and frozen, antenna, rebuilt, levels and
+faults were not applicable. Its record check compared the 19 items of
+``runs/signoff.csv``, and all passed. It took 2,668 s.
+``runs/14_release_excerpt.txt`` holds its verdict lines.

@@ -17,7 +17,7 @@ The picture shows the placed cells (blue) and the seven macros (grey) of release
 | release | commit | verdict | run |
 |---|---|---|---|
 | 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | this branch (RTL of 4af5b0e) | `SIGNOFF PASS`: sign-off run (`--record`) at 31f7099; the release run has not been run yet | 12, 13, 14 |
+| 1.0.1 | cb6674c (RTL of 4af5b0e) | `SIGNOFF PASS`: sign-off run (`--record`) at 31f7099, release run at cb6674c | 12, 13, 14 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
 Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
@@ -30,7 +30,11 @@ from the testbench at this commit. Its layout figures come from runs 13 and
 14: run 13 built it from an empty folder to the ECO's route (RTL of
 4af5b0e), and run 14 ran the trim stage of 31f7099 on that route, then
 fill, the final stage, the views and the sign-off run. `runs/signoff.csv`
-is run 14's record.
+is run 14's record. The release run (`signoff run signoff/dtc.toml
+--release -j 12`) at cb6674c, on run 14's build, ended `SIGNOFF PASS` with
+29 checks passed; its record check compared the 19 items of
+`runs/signoff.csv`, and all passed (`runs/14_release_excerpt.txt`). Commits
+after cb6674c change documents only.
 
 ## Release 1.0.1
 
@@ -137,7 +141,8 @@ Closed:
 - Release 1.0: `SIGNOFF PASS` (runs 09 and 10).
 - Release 1.0.1's layout (run 13): from an empty folder to the GDS and the
   views, with 0 overflow and 0 router violations.
-- Release 1.0.1's sign-off (run 14): `SIGNOFF PASS` with `--record`, after
+- Release 1.0.1 (cb6674c): `SIGNOFF PASS` in the sign-off run with
+  `--record` and in the release run (run 14), after
   the trim stage's threshold swaps for signal slew (one driver to SLVT) and
   for port skew (74 clock cells over four passes), which keep every wire.
   The trim stage's slew check stops on any pin over 320 ps, and stopped on
@@ -152,11 +157,14 @@ Closed:
 
 Open:
 
-- Release 1.0.1's release run (`--release`) has not been run yet.
 - The margins at sign-off are thin (run 14): port skew at FF by 0.8 ps,
   clock pin slew at TT by 0.2 ps, signal slew at FF by 1.8 ps (the loads
   of one BUFx10 with 70 loads, where the wire makes nearly all of it), hold
   at FF by 1.0 ps and setup at SS by 5.4 ps.
+- No build of cb6674c from an empty folder has been run. Between run 13's
+  flow and cb6674c only `flow/eco_trim.tcl` changed, so such a build redoes
+  run 13's stages; the trim stage gave the same database twice at 12
+  threads, but the detailed router's repeatability is not shown (below).
 - CI took 2,090 s at its last landing, over its aim of about 20 minutes.
   Global placement is most of it (1,046 s at 12 threads in run 13).
 - The fill staging skid gate's enable still holds the decoder's read
