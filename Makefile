@@ -13,7 +13,12 @@ LOGS := $(BUILD)/logs
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
-THREADS ?= 8
+# Every OpenROAD session of the flow runs with FLOW_THREADS threads, which
+# no command line changes: the layout repeats exactly only at one thread
+# count, and the recorded runs were made at 12. THREADS sets the jobs of the
+# sign-off run and of the floorplan check.
+override FLOW_THREADS := 12
+THREADS ?= 12
 export THREADS
 
 # SOURCES
@@ -37,12 +42,12 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Each OpenROAD stage runs in its own session with 8 threads, logs to
+# Each OpenROAD stage runs in its own session with FLOW_THREADS threads, logs to
 # build/dtc/logs and records its run time.
 define openroad_stage
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; status=$$?; \
+	THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 endef
 

@@ -12,10 +12,8 @@ export SS_LIBS := $(call asap7_libs,SS,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_
 export TT_LIBS := $(call asap7_libs,TT,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(MACRO_LIBS)
 export FF_LIBS := $(call asap7_libs,FF,LVT SLVT) $(NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
 
-# common.tcl takes its thread count from THREADS. Use THREADS=4 while the
-# machine is shared.
-THREADS ?= 8
-export THREADS
+# common.tcl takes its thread count from THREADS, which each stage sets to
+# FLOW_THREADS (the Makefile).
 
 TIMING := $(COMMON) flow/timing.tcl
 
@@ -25,7 +23,7 @@ TIMING := $(COMMON) flow/timing.tcl
 define backend_stage
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@start=$$(date +%s); \
-	$(2) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log; status=$$?; \
+	$(2) THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log; status=$$?; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 endef
 

@@ -1,7 +1,7 @@
 # SESSION
-# At most 12 threads, fewer when make is given THREADS. Detailed routing
-# holds about 34 GB and adds about 0.5 GB a thread, so 12 threads keep it
-# near 40 GB.
+# The thread count comes from THREADS, which the Makefile sets to its fixed
+# FLOW_THREADS (12), and is at most 12. Detailed routing holds about 34 GB
+# and adds about 0.5 GB a thread, so 12 threads keep it near 40 GB.
 set threads 8
 if {[info exists ::env(THREADS)] && [string is integer -strict $::env(THREADS)]} {
   set threads [expr {min(12, max(1, $::env(THREADS)))}]
