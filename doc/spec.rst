@@ -556,11 +556,15 @@ macro 0 stands 4.0 ps ahead of it at SS and 9.4 ps behind it at FF.
 Routing
 ~~~~~~~
 
-Pin access runs with one thread ahead of global routing, detailed routing
-and the ECO's route, and the detailed router keeps what it found. With
-eight threads the access patterns of an instance come in an order that
-differs between runs. Whether the detailed router itself repeats exactly at
-a fixed thread count has not been shown by two routes of one database.
+Every OpenROAD session of the flow runs with 12 threads, which the
+Makefile fixes (``FLOW_THREADS``) whatever ``THREADS`` is: the layout
+repeats only at one thread count, and the layout that closed was made at
+12. Pin access runs with one thread ahead of global routing, detailed
+routing and the ECO's route, and the detailed router keeps what it found.
+With eight threads the access patterns of an instance come in an order that
+differs between runs. At 12 threads the detailed router repeated: run 15
+built the design again from an empty folder, and every pass of its detailed
+routing ended with the markers of run 13's.
 
 After the ECO's route, the trim stage gives the driver of every pin within
 5 ps of the 320 ps slew limit at FF a faster threshold, with no new wire,

@@ -155,6 +155,15 @@ parasitics. Area is the standard cell and macro area that
      - run 13's
      - run 13's; 0 at sign-off
      - run 13's
+   * - 15
+     - 4af5b0e
+     - release 1.0.1 again from an empty folder at commit 8970b5e (12 threads fixed), stopped in the ECO's route: run 13's figures at every stage reached
+     - -122.5 at global route before its repair, -16.7 after it; +16.9 after the ECO's setup repair
+     - not reached
+     - not reached
+     - 0 at global route
+     - 0 after pass 6, run 13's markers at every pass
+     - 24,645 (60%) at global route
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``03_ci_placement.rst``, ``04_current_rtl_to_global_route.rst``,
@@ -165,4 +174,5 @@ The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,
 ``11_tree_and_hold_to_global_route.rst``,
 ``12_mixed_kind_rates.rst``,
 ``13_late_paths_off_the_fill_read.rst``,
-``14_slew_and_port_skew_swaps.rst``.
+``14_slew_and_port_skew_swaps.rst``,
+``15_empty_folder_at_12_threads.rst``.

@@ -25,7 +25,8 @@ streams that mix tile kinds. `make signoff` at this commit builds it with
 release 1.0's flow, the outline set as frozen, a late-enable stage in the
 clock ECO, two delay cells in a row where one does not cover a hold
 shortfall, threshold swaps in the trim stage for slew and for port skew
-read again until they settle, and up to 12 threads. Its rates below come
+read again until they settle, and 12 threads in every OpenROAD session,
+which the Makefile fixes whatever `THREADS` is. Its rates below come
 from the testbench at this commit. Its layout figures come from runs 13 and
 14: run 13 built it from an empty folder to the ECO's route (RTL of
 4af5b0e), and run 14 ran the trim stage of 31f7099 on that route, then
@@ -33,8 +34,16 @@ fill, the final stage, the views and the sign-off run. `runs/signoff.csv`
 is run 14's record. The release run (`signoff run signoff/dtc.toml
 --release -j 12`) at cb6674c, on run 14's build, ended `SIGNOFF PASS` with
 29 checks passed; its record check compared the 19 items of
-`runs/signoff.csv`, and all passed (`runs/14_release_excerpt.txt`). Commits
-after cb6674c change documents only.
+`runs/signoff.csv`, and all passed (`runs/14_release_excerpt.txt`). The
+layout repeats only at the thread count that made it. The tagged commit
+cb6674c runs the flow at 8 threads unless `THREADS` is given, and the
+signed-off layout was made at 12, so it needs `THREADS=12`. Commit 8970b5e
+fixes the count at 12; the other commits after cb6674c change documents
+only.
+Run 15 built 8970b5e from an empty folder with `make signoff` and gave run
+13's figures at every stage that it reached. It was stopped in the ECO's
+route, so it has no final layout and no sign-off run
+(`runs/15_empty_folder_at_12_threads.rst`).
 
 ## Release 1.0.1
 
@@ -148,7 +157,11 @@ Closed:
   The trim stage's slew check stops on any pin over 320 ps, and stopped on
   run 13's final layout.
 - Routing that repeats: `pin_access` runs with one thread before each
-  router, which keeps its result.
+  router, which keeps its result, and every OpenROAD session runs with 12
+  threads (`FLOW_THREADS`, fixed in the Makefile). Run 15, from an empty
+  folder, gave run 13's figures at every stage through the clock ECO and
+  the ECO's timing sessions, and its detailed routing ended each of its
+  seven passes with run 13's markers.
 - The project's own checks, each with a failure test (`make checks`): scan
   shift through all 16 chains, the four-state reset run, clock gating and
   SLVT share, utilization, power and the clock slew rule of the SDC. The
@@ -161,12 +174,21 @@ Open:
   clock pin slew at TT by 0.2 ps, signal slew at FF by 1.8 ps (the loads
   of one BUFx10 with 70 loads, where the wire makes nearly all of it), hold
   at FF by 1.0 ps and setup at SS by 5.4 ps.
-- No build of cb6674c from an empty folder has been run. Between run 13's
-  flow and cb6674c only `flow/eco_trim.tcl` changed, so such a build redoes
-  run 13's stages; the trim stage gave the same database twice at 12
-  threads, but the detailed router's repeatability is not shown (below).
-- CI took 2,090 s at its last landing, over its aim of about 20 minutes.
-  Global placement is most of it (1,046 s at 12 threads in run 13).
+- No build from an empty folder has reached the sign-off run since run 13.
+  Run 15 was stopped in the ECO's route. The ECO's route, the trim stage,
+  fill, the final stage, the views and the sign-off run of such a build
+  have not been run; run 14 ran the last five on run 13's route, and its
+  trim stage gave the same database twice. On the machine of run 15 the
+  stages took 1.1 to 1.9 times as long as in run 13 (detailed routing
+  11,905 s against 6,250 s). Scaled by those ratios, run 13's and run 14's
+  later stages put a build from an empty folder through the sign-off run
+  at about 10 h there, an estimate.
+- Only the layout made at 12 threads is shown to close. The margins are
+  thin, and another layout of the same netlist, from another thread count
+  or another version of the tools, is not shown to close.
+- CI took 2,064 s at its last landing, over its aim of about 20 minutes.
+  Global placement is most of it (1,046 s at 12 threads in run 13). CI now
+  places at 12 threads, as the flow does everywhere.
 - The fill staging skid gate's enable still holds the decoder's read
   decision. Setup repair clocks the gate 100 ps later (four BUFx4), and the
   skid data registers then need two delay cells each at FF. Taking the read
@@ -191,8 +213,9 @@ Open:
   52% at which the outline was sized. The floorplan check allows 51% to 56%.
 - Release 1.1's tree and hold repair wait, with their open items from run
   11.
-- Whether the detailed router repeats exactly at a fixed thread count has
-  not been shown by two routes of one database.
+- The detailed router's repeat in run 15 is shown by its markers at each
+  pass and by the figures of the stages after it, not byte for byte: run
+  13's databases are not kept.
 - `u_plane_fit.trial_step[0]` drives a large fanout. Copies of that flop are
   not made.
 - `flow/eco_route.tcl` repeats the marker count and routed checks of
@@ -239,7 +262,7 @@ also needs rumur (Debian package `rumur`).
 | `CHECK_DB=... CHECK_SPEF=... openroad -exit scripts/hold_census.tcl` | delay cells by the endpoint class that each serves, at FF, on an extracted database |
 | `CHECK_DB=... CHECK_SPEF=... CHECK_VCD=... openroad -exit scripts/clock_power.tcl` | cells by class and the clock power of a workload by part of the tree, at TT (`CHECK_POWER_MW` and `CHECK_CELLS` set totals that it must reproduce) |
 | `make unit-size` | the cells, flops and area of each unit from the synthesized netlist, as in the specification |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off run beside the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off run |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off run beside the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes on to the sign-off run, and `THREADS` (default 12) sets its jobs |
 
 `build/` may be a link to a folder elsewhere; every stage writes its database
 there.
