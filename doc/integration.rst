@@ -8,10 +8,11 @@ hard block on ASAP7 with seven SRAM macros inside, clocked by ``clk`` at
 1.0 GHz. The chip connects its signal pins on the four edges and its supply
 on the M9 straps.
 
-Figures marked with a run come from the routed database of that run. Run 14
-is the signed-off database of release 1.0.1, the present RTL, built on run
-13's route. Everything else follows from the scripts and the frozen
-outline.
+Figures marked with a run come from the routed database of that run. Run 15
+is the signed-off database of the present RTL and flow, built by ``make
+signoff`` from a clean checkout into an empty folder. Run 14 built the same
+layout from run 13's route, and every figure that both runs give is equal.
+Everything else follows from the scripts and the frozen outline.
 
 Hand-off views
 --------------
@@ -100,7 +101,7 @@ M9     1.6         21.6      mesh, the supply pins
 =====  ==========  ========  ====================================
 
 Static IR drop inside the block is 1.44% on VDD (10.1 mV) and 1.28% on VSS
-with the supply fed at the M9 pins (run 14), against a limit of 2% a rail.
+with the supply fed at the M9 pins (run 15), against a limit of 2% a rail.
 The drop in the chip grid up to the pins adds to this figure. The chip must therefore budget its drop to
 the block's pins out of the same 2%, or agree a share with us. The macros
 were assumed to draw 4 mW for each ``fakeram_256x128``, 2 mW for each
@@ -128,7 +129,7 @@ FF      262.9 to 381.2        278.4 to 326.6        296.4         32.8 ahead to 
 ======  ====================  ====================  ============  =========================
 
 Sign-off measures a port skew of 46.2 ps at SS, 46.9 ps at TT and 49.2 ps at
-FF (run 14), against 50 ps: every register on a port path is clocked within
+FF (run 15), against 50 ps: every register on a port path is clocked within
 that of the mean. Clock slew at TT is at most 59.8 ps, under its 60 ps
 limit. The SRAM clocks are placed ahead of the flops' mean on purpose, to
 ease the hold of the macro inputs and the setup of their read data; fill
@@ -137,7 +138,7 @@ staging macro 0 stands at the mean.
 The port budgets count from the clock at the block's registers, not from the
 ``clk`` pin. The SDC takes as its reference the register whose clock arrival
 is nearest the mean arrival of all registers at each corner. Sign-off puts
-that mean at 464.6 ps at SS, 345.1 ps at TT and 278.5 ps at FF (run 14). The
+that mean at 464.6 ps at SS, 345.1 ps at TT and 278.5 ps at FF (run 15). The
 chip's tree must therefore deliver ``clk`` to the pin early by about this
 insertion delay, so that the neighbours' registers and ours share one edge.
 
@@ -247,13 +248,13 @@ figures through a macro therefore rest on typical timing and are estimates.
 The SDC widens the derate on macro cells to 10%. The kit's Verilog view of
 ``fakeram7_64x256`` is an empty stub, so simulation uses the behavioural
 model in ``macros/fakeram7_64x256.sv``. Power figures that include the
-macros are estimates too (60.35 mW at sign-off, run 14).
+macros are estimates too (60.35 mW at sign-off, run 15).
 
 Open items
 ----------
 
-Release 1.0.1 is signed off (run 14, ``SIGNOFF PASS``). No item is
-pending. What the chip team should know:
+The present commit is signed off from a clean checkout (run 15, ``SIGNOFF
+PASS``). No item is pending. What the chip team should know:
 
 * Margins are thin: port skew at FF is 49.2 ps against 50 ps; clock slew at
   TT is 59.8 ps against 60 ps; signal slew at FF is 318.2 ps against

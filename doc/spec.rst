@@ -562,15 +562,15 @@ repeats only at one thread count, and the layout that closed was made at
 12. Pin access runs with one thread ahead of global routing, detailed
 routing and the ECO's route, and the detailed router keeps what it found.
 With eight threads the access patterns of an instance come in an order that
-differs between runs. At 12 threads the detailed router repeated: run 15
-built the design again from an empty folder, and every pass of its detailed
-routing ended with the markers of run 13's.
+differs between runs. At 12 threads the routers repeated: run 15 built the
+design again from an empty folder, and every pass of its detailed routing
+and of its ECO's route ended with the markers of run 13's.
 
 After the ECO's route, the trim stage gives the driver of every pin within
 5 ps of the 320 ps slew limit at FF a faster threshold, with no new wire,
-and stops on any pin over the limit at FF or SS. In run 14 one driver
-needed it: a BUFx10 with 70 loads over about 29 x 24 um, whose wire makes
-nearly all of the slew (318.2 ps at FF after the swap).
+and stops on any pin over the limit at FF or SS. In runs 14 and 15 one
+driver needed it: a BUFx10 with 70 loads over about 29 x 24 um, whose wire
+makes nearly all of the slew (318.2 ps at FF after the swap).
 
 Power grid
 ~~~~~~~~~~

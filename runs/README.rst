@@ -157,12 +157,12 @@ parasitics. Area is the standard cell and macro area that
      - run 13's
    * - 15
      - 4af5b0e
-     - release 1.0.1 again from an empty folder at commit 8970b5e (12 threads fixed), stopped in the ECO's route: run 13's figures at every stage reached
-     - -122.5 at global route before its repair, -16.7 after it; +16.9 after the ECO's setup repair
-     - not reached
-     - not reached
+     - ``make signoff`` from a clean checkout into an empty folder, flow of 8970b5e (12 threads fixed), in two sessions: through the GDS, the views and the sign-off run (``SIGNOFF PASS``), with run 13's and run 14's figures at every stage
+     - -122.5 at global route before its repair, -16.7 after it; +16.9 after the ECO's setup repair; +5.4 final
+     - 0.0 final
+     - +5.9 SS, +5.4 TT, +1.0 FF final
      - 0 at global route
-     - 0 after pass 6, run 13's markers at every pass
+     - 0 after pass 6, run 13's markers at every pass; the ECO's route 0 after pass 6, run 13's markers at every pass; 0 at sign-off
      - 24,645 (60%) at global route
 
 The records are ``01_first_placement.rst``, ``02_first_back_end.rst``,

@@ -10,54 +10,48 @@ The block is hardened flat on ASAP7 at 1.0 GHz with seven SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed cells (blue) and the seven macros (grey) of release 1.0.1's final database (run 14, whose cells stand where run 13 placed them): the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture`.
+The picture shows the placed cells (blue) and the seven macros (grey) of the final database of run 15: the three eviction staging macros along the north edge near the west, the two fill staging macros on the south edge facing one channel, and the metadata and tag macros at the north-east corner. It is written by `make picture PICTURE_DB=build/dtc/6_final.odb`.
+
+## Sign-off
+
+The design at this commit is signed off. `make signoff` from a clean
+checkout, into an empty build folder, with an empty `HOME`, ended `SIGNOFF
+PASS` with 29 checks passed, the record check among them, and `make checks`
+passed beside it (run 15, `runs/15_empty_folder_at_12_threads.rst`; verdict
+lines in `runs/15_signoff_excerpt.txt`). The build ran in two sessions. The
+first, at commit 8970b5e with `SIGNOFF_FLAGS=--record`, which only the
+sign-off run reads, was stopped in the ECO's route. The second ran `make
+signoff` with nothing on its command line in the same build folder at
+commit 86c32ef, and went on from the ECO stage: make redoes a stage only
+when the content of one of its inputs changes, and the commits between
+them change documents only. The figures below are run 15's unless they
+name another run. `runs/signoff.csv` is the file that run 14's sign-off run
+wrote; run 15's sign-off run compared its 19 items with it and passed, and
+its figures line is run 14's, digit for digit.
 
 ## Releases
 
 | release | commit | verdict | run |
 |---|---|---|---|
-| 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: sign-off run at 0e2c509, release run at 8e591c0 | 09, 10 |
-| 1.0.1 | cb6674c (RTL of 4af5b0e) | `SIGNOFF PASS`: sign-off run (`--record`) at 31f7099, release run at cb6674c | 12, 13, 14 |
+| 1.0 | 8e591c0 (RTL of 1d6818f) | `SIGNOFF PASS`: `make signoff` from an empty folder at 8e591c0; sign-off run at 0e2c509 and release run at 8e591c0 | 10; 09 |
+| 1.0.1 | cb6674c (RTL of 4af5b0e) | not signed off from a clean checkout: `make signoff` there runs the flow at 8 threads and stops in the trim stage (setup -26.64 ps at SS, hold -1.40 ps, slew 324.08 ps at FF). Its sign-off run and its release run ended `SIGNOFF PASS` on a build that ran the trim stage onwards at 31f7099 with `THREADS=12`, on run 13's route | 13, 14 |
+| none | 8970b5e to this commit (RTL of 4af5b0e) | `SIGNOFF PASS`: `make signoff` from a clean checkout; no release run | 15 |
 | 1.1 | not built on the present RTL | the new clock tree and hold repair wait; on 1.0's RTL they reached global routing | 11 |
 
-Release 1.0.1 is release 1.0 with the eviction and fill rates mended for
-streams that mix tile kinds. `make signoff` at this commit builds it with
-release 1.0's flow, the outline set as frozen, a late-enable stage in the
-clock ECO, two delay cells in a row where one does not cover a hold
-shortfall, threshold swaps in the trim stage for slew and for port skew
-read again until they settle, and 12 threads in every OpenROAD session,
-which the Makefile fixes whatever `THREADS` is. Its rates below come
-from the testbench at this commit. Its layout figures come from runs 13 and
-14: run 13 built it from an empty folder to the ECO's route (RTL of
-4af5b0e), and run 14 ran the trim stage of 31f7099 on that route, then
-fill, the final stage, the views and the sign-off run. `runs/signoff.csv`
-is run 14's record. The release run (`signoff run signoff/dtc.toml
---release -j 12`) at cb6674c, on run 14's build, ended `SIGNOFF PASS` with
-29 checks passed; its record check compared the 19 items of
-`runs/signoff.csv`, and all passed (`runs/14_release_excerpt.txt`). The
-layout repeats only at the thread count that made it. The tagged commit
-cb6674c runs the flow at 8 threads unless `THREADS` is given, and the
-signed-off layout was made at 12, so it needs `THREADS=12`. Commit 8970b5e
-fixes the count at 12; the other commits after cb6674c change documents
-only.
-Run 15 built 8970b5e from an empty folder with `make signoff` and gave run
-13's figures at every stage that it reached. It was stopped in the ECO's
-route, so it has no final layout and no sign-off run
-(`runs/15_empty_folder_at_12_threads.rst`).
+## Release 1.0.1's RTL
 
-## Release 1.0.1
-
-The plane fit reads the next tile into a load register while the trial
-tile is tested, and the fill decoder's fetch stage reads a raw fill's first
-sector ahead (specification, Plane fit pipeline and Fill staging). Run 12
-laid the first version of this RTL out and missed setup and hold on paths
-from the decoder's read and from `mx_return_valid`. Commit 4af5b0e takes
-both off those paths with no change at any port. Run 13 laid it out from an
-empty folder to the GDS. Its sign-off failed on signal slew at FF (three
-pins at 320.7 ps against 320) and port skew (50.8 ps against 50). Run 14
-mended both by threshold swaps on run 13's route, which keep every wire,
-and signed it off. The records are `runs/13_late_paths_off_the_fill_read.rst`
-and `runs/14_slew_and_port_skew_swaps.rst`.
+The RTL is release 1.0.1's (commit 4af5b0e): release 1.0 with the eviction
+and fill rates mended for streams that mix tile kinds. The plane fit reads
+the next tile into a load register while the trial tile is tested, and the
+fill decoder's fetch stage reads a raw fill's first sector ahead
+(specification, Plane fit pipeline and Fill staging). The flow is release
+1.0's with the outline set as frozen, a late-enable stage in the clock ECO,
+two delay cells in a row where one does not cover a hold shortfall,
+threshold swaps in the trim stage for slew and for port skew, read again
+until they settle, and 12 threads in every OpenROAD session, which the
+Makefile fixes whatever `THREADS` is: the layout repeats only at the thread
+count that made it. The rates below come from the testbench at this
+commit, the layout figures from run 15.
 
 | target | specification | this commit |
 |---|---|---|
@@ -66,19 +60,18 @@ and `runs/14_slew_and_port_skew_swaps.rst`.
 | fill rate, raw | 6 cycles a tile, in any mix | 6.00 |
 | fill latency | 8 cycles | 7 |
 | size | about 50,000 cells (estimate), `LANES` 32 or 64 | 87,710 synthesized cells (79,781 without buffers and ties) at `LANES` = 32, by unit in the specification (Size by unit) |
-| outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 55% placed, 60% at global routing (run 13) |
+| outline | 3:2, long edges north and south, 52% at the start | frozen at RTL freeze: core 248.832 x 166.320 um, die 253.152 x 170.640 um; 53.8% at the floorplan with this RTL, 55% placed, 60% at global routing (run 15) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.8% of lines, 99.55% of branches; 27 of 30 and 20 of 20 (`make test-function`) |
-| setup | 1.000 ns in `func` at SS | run 14, sign-off: +5.4 ps at SS, +136.8 ps at TT, +186.5 ps at FF; `shift` at least +4.029 ns (flow's final timing) |
-| hold | met at every corner | run 14, sign-off: +5.9 ps at SS, +5.4 ps at TT, +1.0 ps at FF; `shift` at least +14.4 ps (flow's final timing) |
-| routing | no overflow, no router violation | run 13: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6). Run 14, sign-off: 0 violations, opens or shorts |
-| port skew | sign-off's 50 ps at port registers | run 14, sign-off: 46.2 ps at SS, 46.9 ps at TT, 49.2 ps at FF |
-| slew | sign-off's limits: Liberty's 320 ps, 60 ps on clock pins at TT | run 14, sign-off: at most 318.2 ps at FF; clock pins at most 59.8 ps at TT |
-| IR drop | 2% a rail | run 14, sign-off: 1.44% on VDD, 1.28% on VSS |
+| setup | 1.000 ns in `func` at SS | run 15, sign-off: +5.4 ps at SS, +136.8 ps at TT, +186.5 ps at FF; `shift` at least +4.029 ns (flow's final timing) |
+| hold | met at every corner | run 15, sign-off: +5.9 ps at SS, +5.4 ps at TT, +1.0 ps at FF; `shift` at least +14.4 ps (flow's final timing) |
+| routing | no overflow, no router violation | run 15: 0 overflow at global routing; 0 violations after detailed routing (pass 6) and after the ECO's route (pass 6); sign-off: 0 violations, opens or shorts |
+| port skew | sign-off's 50 ps at port registers | run 15, sign-off: 46.2 ps at SS, 46.9 ps at TT, 49.2 ps at FF |
+| slew | sign-off's limits: Liberty's 320 ps, 60 ps on clock pins at TT | run 15, sign-off: at most 318.2 ps at FF; clock pins at most 59.8 ps at TT |
+| IR drop | 2% a rail | run 15, sign-off: 1.44% on VDD, 1.28% on VSS |
 
-Run 14's sign-off run (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`)
-ended `SIGNOFF PASS`, with 28 checks passed and `make checks` passed beside
-it (`runs/14_signoff_excerpt.txt`). It puts power at 60.35 mW at TT on the
-workload run, 39.54 mW of it the macros' stated figures.
+Run 15's sign-off run puts power at 60.35 mW at TT on the workload run, as
+run 14's did, whose record gives 39.54 mW of it as the macros' stated
+figures.
 
 ### Throughput by stream
 
@@ -148,20 +141,17 @@ Closed:
   each stage saving its database. A stage is redone when the content of one
   of its inputs changes.
 - Release 1.0: `SIGNOFF PASS` (runs 09 and 10).
-- Release 1.0.1's layout (run 13): from an empty folder to the GDS and the
-  views, with 0 overflow and 0 router violations.
-- Release 1.0.1 (cb6674c): `SIGNOFF PASS` in the sign-off run with
-  `--record` and in the release run (run 14), after
-  the trim stage's threshold swaps for signal slew (one driver to SLVT) and
-  for port skew (74 clock cells over four passes), which keep every wire.
-  The trim stage's slew check stops on any pin over 320 ps, and stopped on
-  run 13's final layout.
+- This commit: `SIGNOFF PASS` from `make signoff` on a clean checkout,
+  through every stage from an empty build folder, with `make checks`
+  passed (run 15). Its layout has 0 overflow and 0 router violations, and
+  its trim stage makes 80 threshold swaps for signal slew, port skew and
+  hold, which keep every wire.
 - Routing that repeats: `pin_access` runs with one thread before each
   router, which keeps its result, and every OpenROAD session runs with 12
-  threads (`FLOW_THREADS`, fixed in the Makefile). Run 15, from an empty
-  folder, gave run 13's figures at every stage through the clock ECO and
-  the ECO's timing sessions, and its detailed routing ended each of its
-  seven passes with run 13's markers.
+  threads (`FLOW_THREADS`, fixed in the Makefile). Run 15 gave run 13's
+  figures at every stage through the ECO's route, and run 14's from the
+  trim stage to sign-off; both routers ended each of their seven passes
+  with run 13's markers.
 - The project's own checks, each with a failure test (`make checks`): scan
   shift through all 16 chains, the four-state reset run, clock gating and
   SLVT share, utilization, power and the clock slew rule of the SDC. The
@@ -170,23 +160,24 @@ Closed:
 
 Open:
 
-- The margins at sign-off are thin (run 14): port skew at FF by 0.8 ps,
+- The margins at sign-off are thin (run 15): port skew at FF by 0.8 ps,
   clock pin slew at TT by 0.2 ps, signal slew at FF by 1.8 ps (the loads
   of one BUFx10 with 70 loads, where the wire makes nearly all of it), hold
   at FF by 1.0 ps and setup at SS by 5.4 ps.
-- No build from an empty folder has reached the sign-off run since run 13.
-  Run 15 was stopped in the ECO's route. The ECO's route, the trim stage,
-  fill, the final stage, the views and the sign-off run of such a build
-  have not been run; run 14 ran the last five on run 13's route, and its
-  trim stage gave the same database twice. On the machine of run 15 the
-  stages took 1.1 to 1.9 times as long as in run 13 (detailed routing
-  11,905 s against 6,250 s). Scaled by those ratios, run 13's and run 14's
-  later stages put a build from an empty folder through the sign-off run
-  at about 10 h there, an estimate.
+- Release 1.0.1 (cb6674c) is not signed off from a clean checkout: its
+  `make signoff` runs the flow at 8 threads and stops in the trim stage.
+  Its `SIGNOFF PASS` came from a build that ran the trim stage onwards at
+  31f7099 with `THREADS=12` on run 13's route. The commits from 8970b5e on
+  sign off from a clean checkout (run 15); no release run has been made at
+  them.
+- `make signoff` from an empty folder has not ended within one session on
+  this kind of machine: run 15's stages took 30,303 s and its sign-off run
+  4,127 s, about 9.6 h in all, so it ran in two sessions. No run from an
+  empty folder has gone through in one.
 - Only the layout made at 12 threads is shown to close. The margins are
   thin, and another layout of the same netlist, from another thread count
   or another version of the tools, is not shown to close.
-- CI took 2,064 s at its last landing, over its aim of about 20 minutes.
+- CI took 2,426 s at its last landing, over its aim of about 20 minutes.
   Global placement is most of it (1,046 s at 12 threads in run 13). CI now
   places at 12 threads, as the flow does everywhere.
 - The fill staging skid gate's enable still holds the decoder's read
@@ -213,9 +204,9 @@ Open:
   52% at which the outline was sized. The floorplan check allows 51% to 56%.
 - Release 1.1's tree and hold repair wait, with their open items from run
   11.
-- The detailed router's repeat in run 15 is shown by its markers at each
-  pass and by the figures of the stages after it, not byte for byte: run
-  13's databases are not kept.
+- The repeat of run 13's and run 14's layout in run 15 is shown by the
+  routers' markers at each pass and by every stage's figures, not byte for
+  byte: run 13's and run 14's build folders are not kept.
 - `u_plane_fit.trial_step[0]` drives a large fanout. Copies of that flop are
   not made.
 - `flow/eco_route.tcl` repeats the marker count and routed checks of
